@@ -34,7 +34,7 @@ SYNTH_SCRIPTS := flow/scripts/synth_keep.tcl
 CTS_INPUTS := flow/cts.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_summary.tcl)
 GRT_INPUTS := flow/route.mk flow/scripts/grt_post.tcl flow/scripts/stage_summary.tcl
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
-SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
 	$(CTS_INPUTS) $(GRT_INPUTS) $(FINISH_INPUTS),$(wildcard flow/scripts/*.tcl))

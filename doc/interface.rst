@@ -20,8 +20,8 @@ input "on the pins in cycle *n*" is sampled at the end of cycle *n*. An output
 Latencies are counted from the cycle in which a report is on the pins (cycle
 0), so a kill presented in cycle 5 has a kill latency of 5.
 
-A tag is in exactly one of three sets: free, live or quarantined. Tags at or
-above ``NUM_TAGS`` do not exist.
+A tag is in exactly one of four sets: free, live, clearing or quarantined.
+Tags at or above ``NUM_TAGS`` do not exist.
 
 A ROB position is 10 bits, ``{wrap, index[8:0]}``. Position A is older than B
 when the wrap bits are equal and A's index is smaller, or when the wrap bits
@@ -96,7 +96,7 @@ Ports
    * - ``rn_tag_req``
      - in
      - 1
-     - rename takes the offered tag in this cycle
+     - rename takes the offered tag in this cycle, if there is one
    * - ``rn_snap_map``
      - in
      - 512
@@ -105,6 +105,14 @@ Ports
      - in
      - 9
      - free-list head of the taken tag
+   * - ``rn_clear_valid``
+     - out
+     - 1
+     - a clear mask is presented to rename
+   * - ``rn_clear_mask``
+     - out
+     - 80
+     - tags resolved correct and freed; zero while ``rn_clear_valid`` is low
    * - ``rn_restore_valid``
      - out
      - 1
@@ -193,6 +201,16 @@ tag from free to live at the end of the cycle. ``rn_tag_req`` in a cycle with
 ``rn_grant_valid`` low takes nothing and adds one to the refused-requests
 counter.
 
+``rn_tag_req`` must not depend on ``rn_grant_valid`` or ``rn_grant_tag`` of
+the same cycle. The grant may leave the block as late as 772 ps into the cycle
+and the request must reach the block by 440 ps (see the main budgets in the
+plan), so no such path can close at integration. Rename raises the request
+whenever it has a branch to rename, and registers both the request and the
+grant. A take is the AND of ``rn_tag_req`` and ``rn_grant_valid`` in one
+cycle, and both sides see it from their registers in the next cycle, with
+the taken tag in rename's copy of ``rn_grant_tag``. Rename repeats a refused
+request, with its snapshot, in a later cycle.
+
 The offer presented in cycle *n+1* is the lowest-numbered tag that, in cycle
 *n*, is free, is below the tag limit, and is not the tag offered in cycle *n*.
 The tag offered in cycle *n* is left out whether or not it was taken, so an
@@ -220,15 +238,33 @@ is not live in cycle 1 is dropped and adds one to the not-live counter; several
 such reports in one cycle add their number. Two reports of one tag in one cycle
 are each taken as given.
 
-A correct report accepted in cycle 1 frees its tag at the end of cycle 2, when
+A correct report accepted in cycle 1 clears its tag at the end of cycle 2, when
 the tag is still live in cycle 2 and is not in a kill vector loaded at the end
-of cycle 2. A freed tag is presented in the clear mask in cycle 3, in all ten
-queue ports, and can be offered again from cycle 4. A clear of a tag that is
+of cycle 2. The tag then leaves the live set and is clearing in cycles 3 to
+5. It is presented in the clear mask at the rename port in cycle 3 and at all
+ten queue ports in each of the cycles 3 to 6. It joins the free set at the end
+of cycle 5 and can be offered again from cycle 7. A clear of a tag that is
 killed meanwhile is dropped without a count, and the tag is not in the clear
 mask.
 
-``kc_clear_valid`` is high in every cycle in which the clear mask is not zero,
-in all ten ports at once.
+The clear is repeated because instructions that carry the tag's dependency bit
+can still be on their way from rename to a queue. The block relies on two
+rules of the core:
+
+* Rename removes a tag from the dependency bits it gives new instructions at
+  the end of the cycle in which ``rn_clear_mask`` presents the tag.
+* An instruction renamed in cycle *r* is written to its queue no later than
+  cycle *r* + 3, and a queue applies a clear mask presented in a cycle to every
+  entry that it holds at the end of that cycle, including entries written in
+  that cycle.
+
+An instruction renamed up to cycle 3 is therefore in its queue by cycle 6, and
+no instruction carries the old bit when the tag is taken again. A kill then
+never removes an instruction through a stale bit.
+
+``kc_clear_valid`` is high in every cycle in which the queue clear mask is not
+zero, in all ten ports at once. ``rn_clear_valid`` is high in every cycle in
+which the rename clear mask is not zero.
 
 Recovery
 ~~~~~~~~
@@ -423,16 +459,16 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 While the core domain is in reset, reports and takes are ignored,
-``kc_kill_valid``, ``kc_clear_valid``, ``rn_grant_valid`` and
-``rn_restore_valid`` are low and the masks and grant tag are zero. At the end
-of the reset every tag is free, no recovery is in progress, the quarantine is
+``kc_kill_valid``, ``kc_clear_valid``, ``rn_clear_valid``, ``rn_grant_valid``
+and ``rn_restore_valid`` are low and the masks and grant tag are zero. At the
+end of the reset every tag is free, no recovery is in progress, the quarantine is
 empty, the tag limit is ``NUM_TAGS`` and the counters are zero. The first
 offer is presented in the second cycle after the reset ends. The checkpoint
 banks keep their contents and the free-list pointers are undefined. Neither is
 read before it is written again.
 
-The core side of the register port handshake is reset by ``reg_rst_n``, not
-by ``core_rst_n``. A request raised while the core is in reset waits, and its
+The core side of the register port handshake is reset by the register port
+reset, not by ``core_rst_n``. A request raised while the core is in reset waits, and its
 access takes place in the first cycle after the reset ends. A request already
 acknowledged completes with the data captured before the reset. A write that
 has not yet taken place when the core enters reset takes place after it, and
@@ -442,9 +478,14 @@ Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the register port is in reset, ``csr_ack`` is low, ``csr_rdata`` is
-zero and requests are ignored. The reset pin is also synchronized into
-``core_clk``, where it resets the core side of the handshake. An access that
-the core side had not yet made is abandoned, and one already made stands. The
+zero and requests are ignored. The output of the ``reg_clk`` reset
+synchronizer, not the pin, is synchronized into ``core_clk`` by a second
+two-flop synchronizer, whose output resets the core side of the handshake.
+The core side therefore enters reset two or three core cycles after the
+register side, and leaves it two or three core cycles after the register side
+has left reset, when the registered request is already low. An access that
+the core side made before it entered reset stands. Every other access is
+abandoned and is never made after the reset, however short the reset. The
 core registers and counters are not affected. A request held high when the
 reset ends is taken as a new request.
 
@@ -490,6 +531,12 @@ Cases where requests meet
        selection cycle can meet this
    * - a take in a cycle with no offer
      - ignored and counted
+   * - a report of a clearing tag
+     - dropped and counted as not live
+   * - a clear presented to the queues in the cycle in which a kill is
+       presented
+     - both apply; the cleared tag is never in the kill mask, because it left
+       the live set before the kill vector was loaded
    * - tag limit written below the live count, or to 0
      - live tags stay live; no tag at or above the limit is offered; 0 stops
        offers

@@ -21,7 +21,14 @@ check-floorplan-selftest:
 	  --pin-order $(CHECK_DIR)/wrong_pin_order.csv > $(CHECK_DIR)/floorplan_selftest.log 2>&1
 	grep -q '^FAIL routing layers' $(CHECK_DIR)/floorplan_selftest.log
 	grep -q '^FAIL rename pin order' $(CHECK_DIR)/floorplan_selftest.log
-	@echo "floorplan check self-test: the wrong layer and pin order were reported"
+	echo 'read_db $(PLACED_ODB)' > $(CHECK_DIR)/turn_bank.tcl
+	echo 'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram7_128x64"} { $$inst setPlacementStatus PLACED; $$inst setOrient R90; $$inst setPlacementStatus LOCKED; break } }' >> $(CHECK_DIR)/turn_bank.tcl
+	echo 'write_db $(CHECK_DIR)/turned_bank.odb' >> $(CHECK_DIR)/turn_bank.tcl
+	openroad -no_init -exit $(CHECK_DIR)/turn_bank.tcl > $(CHECK_DIR)/turn_bank.log 2>&1
+	! openroad -python -exit scripts/check_floorplan.py --odb $(CHECK_DIR)/turned_bank.odb \
+	  --settings $(CHECK_DIR)/floorplan_settings.txt --pin-order flow/rename_pin_order.csv > $(CHECK_DIR)/floorplan_turned.log 2>&1
+	grep -q '^FAIL bank .*(turned)' $(CHECK_DIR)/floorplan_turned.log
+	@echo "floorplan check self-test: the wrong layer, pin order and turned bank were reported"
 
 check-no-64x256-selftest:
 	mkdir -p $(CHECK_DIR)

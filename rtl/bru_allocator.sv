@@ -4,6 +4,7 @@ module bru_allocator #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_mode,
   input  logic                rn_tag_req,
   input  logic [6:0]          tag_limit,
   input  logic [NUM_TAGS-1:0] clear_vector,
@@ -13,6 +14,9 @@ module bru_allocator #(
   output logic                rn_grant_valid,
   output logic [TAG_BITS-1:0] rn_grant_tag,
   output logic [NUM_TAGS-1:0] live,
+  output logic [NUM_TAGS-1:0] clearing,
+  output logic                rn_clear_valid,
+  output logic [NUM_TAGS-1:0] rn_clear_mask,
   output logic                take,
   output logic                refused
 );
@@ -21,6 +25,7 @@ module bru_allocator #(
   localparam int GROUP_BITS = TAG_BITS - 3;
 
   logic [NUM_TAGS-1:0]   free;
+  logic [3*NUM_TAGS-1:0] clear_history;
   logic [NUM_TAGS-1:0]   quarantine;
   logic [NUM_TAGS-1:0]   offer_select;
   logic [NUM_TAGS-1:0]   taken;
@@ -37,6 +42,11 @@ module bru_allocator #(
   logic [GROUP_BITS-1:0] group_index;
   logic [2:0]            bit_index;
   logic                  offer_next;
+  logic                  rename_clear_next;
+  logic                  rename_clear_clk;
+
+  (* keep *) logic                rename_clear_valid;
+  (* keep *) logic [NUM_TAGS-1:0] rename_clear_mask;
 
   assign take = rn_tag_req & rn_grant_valid & ~rst;
   assign refused = rn_tag_req & ~rn_grant_valid & ~rst;
@@ -47,13 +57,20 @@ module bru_allocator #(
     if (rst) begin
       live <= '0;
       free <= '1;
+      clear_history <= '0;
       quarantine <= '0;
     end else begin
       live <= (live | taken) & ~clear_vector & ~kill_load;
-      free <= (free & ~taken) | clear_vector | (quarantine & {NUM_TAGS{~in_progress}});
+      free <= (free & ~taken) | clear_history[2*NUM_TAGS +: NUM_TAGS] | (quarantine & {NUM_TAGS{~in_progress}});
+      clear_history <= {clear_history[2*NUM_TAGS-1:0], clear_vector};
       quarantine <= (quarantine & {NUM_TAGS{in_progress}}) | kill_load;
     end
   end
+
+  // a cleared tag is held back from the free set for three cycles, while the
+  // queues keep getting its clear, because instructions renamed with its
+  // dependency bit can still be on their way to a queue
+  assign clearing = clear_history[0 +: NUM_TAGS] | clear_history[NUM_TAGS +: NUM_TAGS] | clear_history[2*NUM_TAGS +: NUM_TAGS];
 
   always_comb begin
     for (int tag = 0; tag < NUM_TAGS; tag++) begin
@@ -129,6 +146,28 @@ module bru_allocator #(
     end
   end
 
+  // rename clear register, a copy of its own for the notch pins
+  assign rename_clear_next = |clear_vector & ~rst;
+
+  bru_clock_gate u_rename_clear_gate (
+    .clk       (clk),
+    .enable    (rename_clear_next | rename_clear_valid | rst),
+    .test_mode (test_mode),
+    .gated_clk (rename_clear_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    rename_clear_valid <= rename_clear_next;
+  end
+
+  always_ff @(posedge rename_clear_clk) begin
+    rename_clear_mask <= clear_vector & {NUM_TAGS{~rst}};
+  end
+
+  assign rn_clear_valid = rename_clear_valid;
+  assign rn_clear_mask = rename_clear_mask;
+
   assert property (@(posedge clk) disable iff (rst) (live & free) == '0 && (live & quarantine) == '0 && (free & quarantine) == '0);
+  assert property (@(posedge clk) disable iff (rst) (clearing & (live | free | quarantine)) == '0);
 
 endmodule

@@ -28,6 +28,7 @@ module bru_csr #(
   localparam logic [3:0] ADDR_COUNTER_CLEAR = 4'd8;
 
   logic          request_sync;
+  logic          request_seen_low;
   logic          access;
   logic          limit_write;
   logic          counter_clear;
@@ -43,9 +44,20 @@ module bru_csr #(
     .q   (request_sync)
   );
 
+  // a register port reset seen for a single reg_clk cycle clears the request
+  // register at the edge that ends it, and the two synchronizers can then
+  // differ by a cycle, so a request is taken after that reset only once the
+  // synchronized request has been low
+  always_ff @(posedge clk) begin
+    if (handshake_rst)
+      request_seen_low <= 1'b0;
+    else if (~request_sync)
+      request_seen_low <= 1'b1;
+  end
+
   // the handshake follows the register port reset, so a request waits out a
   // core reset and an acknowledged one keeps its data
-  assign access = request_sync & ~acknowledge & ~rst & ~handshake_rst;
+  assign access = request_sync & request_seen_low & ~acknowledge & ~rst & ~handshake_rst;
 
   always_ff @(posedge clk) begin
     if (handshake_rst)

@@ -7,6 +7,7 @@ module bru_queue_ports #(
   input  logic                   kill_valid,
   input  logic [NUM_TAGS-1:0]    kill_vector,
   input  logic [NUM_TAGS-1:0]    clear_vector,
+  input  logic [NUM_TAGS-1:0]    clearing,
   output logic [9:0]             kc_kill_valid,
   output logic [10*NUM_TAGS-1:0] kc_kill_mask,
   output logic [9:0]             kc_clear_valid,
@@ -20,8 +21,10 @@ module bru_queue_ports #(
 
   assign kill_next = kill_valid & ~rst;
   assign kill_mask_next = kill_vector & {NUM_TAGS{kill_next}};
-  assign clear_next = |clear_vector & ~rst;
-  assign clear_mask_next = clear_vector & {NUM_TAGS{~rst}};
+
+  // a clear is repeated in every cycle that its tag is clearing
+  assign clear_mask_next = (clear_vector | clearing) & {NUM_TAGS{~rst}};
+  assign clear_next = |clear_mask_next;
 
   // one copy per queue along the west edge, kept so that synthesis does not
   // merge them back into one register

@@ -21,6 +21,8 @@ module pheasant_bru #(
   input  logic                   rn_tag_req,
   input  logic [511:0]           rn_snap_map,
   input  logic [8:0]             rn_snap_flptr,
+  output logic                   rn_clear_valid,
+  output logic [NUM_TAGS-1:0]    rn_clear_mask,
   output logic                   rn_restore_valid,
   output logic [TAG_BITS-1:0]    rn_restore_tag,
   output logic [511:0]           rn_restore_map,
@@ -79,6 +81,7 @@ module pheasant_bru #(
   logic [NUM_TAGS-1:0]   kill_vector;
 
   logic [NUM_TAGS-1:0]   live;
+  logic [NUM_TAGS-1:0]   clearing;
   logic                  take;
   logic                  request_refused;
   logic [6:0]            tag_limit;
@@ -107,9 +110,12 @@ module pheasant_bru #(
     .q   (reg_rst_sync_n)
   );
 
+  // the core side of the handshake takes the register side's synchronized
+  // reset rather than the pin, so that it leaves reset only after the request
+  // register has been cleared and an abandoned request cannot be made late
   bru_sync u_handshake_rst_sync (
     .clk (core_clk),
-    .d   (reg_rst_n),
+    .d   (reg_rst_sync_n),
     .q   (handshake_rst_sync_n)
   );
 
@@ -210,6 +216,7 @@ module pheasant_bru #(
   ) u_allocator (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .rn_tag_req     (rn_tag_req),
     .tag_limit      (tag_limit),
     .clear_vector   (clear_vector),
@@ -219,6 +226,9 @@ module pheasant_bru #(
     .rn_grant_valid (rn_grant_valid),
     .rn_grant_tag   (rn_grant_tag),
     .live           (live),
+    .clearing       (clearing),
+    .rn_clear_valid (rn_clear_valid),
+    .rn_clear_mask  (rn_clear_mask),
     .take           (take),
     .refused        (request_refused)
   );
@@ -232,6 +242,7 @@ module pheasant_bru #(
     .kill_valid     (kill_valid),
     .kill_vector    (kill_vector),
     .clear_vector   (clear_vector),
+    .clearing       (clearing),
     .kc_kill_valid  (kc_kill_valid),
     .kc_kill_mask   (kc_kill_mask),
     .kc_clear_valid (kc_clear_valid),

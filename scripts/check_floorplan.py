@@ -238,9 +238,12 @@ def check_macros(results, block, outline, settings, dbu):
             beside = box.yMax() <= outline.notch_y and box.xMin() >= outline.notch_x
         placed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER", "PLACED")
         missed = off_track(block, inst)
-        results.check(f"bank {number}", sides == {expected} and beside and placed and outline.in_core(box)
-                      and x % grid == 0 and y % grid == 0 and not missed,
-                      f"{inst.getName()} {inst.getOrient()} at ({x / dbu:.3f}, {y / dbu:.3f}), pins facing "
+        # A FinFET bank is never turned by 90 degrees, whatever its pins face.
+        upright = str(inst.getOrient()) in ("R0", "R180", "MX", "MY")
+        results.check(f"bank {number}", upright and sides == {expected} and beside and placed
+                      and outline.in_core(box) and x % grid == 0 and y % grid == 0 and not missed,
+                      f"{inst.getName()} {inst.getOrient()} ({'upright' if upright else 'turned'}) "
+                      f"at ({x / dbu:.3f}, {y / dbu:.3f}), pins facing "
                       f"{'/'.join(sorted(sides))} (expected {expected}), "
                       f"{'west' if west_group else 'south'} of the notch {'yes' if beside else 'no'}, "
                       f"{len(missed)} pins off the M4 tracks {missed[:3]}, "

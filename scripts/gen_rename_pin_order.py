@@ -33,6 +33,7 @@ def main():
     # inner corner, 32 to 63 from the inner corner east; control pins at the corner
     west = [pin for number in range(REGISTERS // 2) for pin in register(number)]
     west += ["rn_tag_req", "rn_grant_valid"] + bus("rn_grant_tag", tag_bits)
+    west += ["rn_clear_valid"] + bus("rn_clear_mask", args.num_tags)
     west += bus("rn_snap_flptr", FLPTR_BITS) + bus("rn_restore_target", TARGET_BITS)
     south = ["rn_restore_valid"] + bus("rn_restore_tag", tag_bits) + bus("rn_restore_flptr", FLPTR_BITS)
     south += [pin for number in range(REGISTERS // 2, REGISTERS) for pin in register(number)]

@@ -16,7 +16,7 @@ CLOCK_GATE_MODEL = "tests/cases/reset_xcheck/clock_gate_model.v"
 RAM_MODEL = "sram/fakeram7_128x64.sv"
 CLOCK_GATE = "ICGx1_ASAP7_75t_R"
 OUTPUTS = ("kc_kill_valid", "kc_clear_valid", "kc_kill_mask", "kc_clear_mask", "rn_grant_valid",
-           "rn_grant_tag", "rn_restore_valid", "csr_ack", "csr_rdata")
+           "rn_grant_tag", "rn_clear_valid", "rn_clear_mask", "rn_restore_valid", "csr_ack", "csr_rdata")
 
 
 class CheckError(Exception):

@@ -75,7 +75,7 @@ set rename_inputs [get_ports {rn_tag_req rn_snap_map* rn_snap_flptr*}]
 set_input_delay {*}$core_outside -max 440 $rename_inputs
 set_input_delay {*}$core_outside -min 0 $rename_inputs
 
-set rename_outputs [get_ports {rn_grant_valid rn_grant_tag* rn_restore_valid rn_restore_tag* rn_restore_map* rn_restore_flptr* rn_restore_target*}]
+set rename_outputs [get_ports {rn_grant_valid rn_grant_tag* rn_clear_valid rn_clear_mask* rn_restore_valid rn_restore_tag* rn_restore_map* rn_restore_flptr* rn_restore_target*}]
 set_output_delay {*}$core_outside -max 440 $rename_outputs
 set_output_delay {*}$core_outside -min 0 $rename_outputs
 
