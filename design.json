@@ -60,11 +60,11 @@
       "+test=replace",
       "+test=same_rob",
       "+test=core_reset",
-      "+test=reg_reset",
       "+test=csr_core_reset",
       "+test=registers",
-      "+test=tag_pressure",
-      "+test=random"
+      "+test=clear_reuse",
+      "+test=blind_request",
+      "+test=reg_reset_short"
     ]
   },
   "spec": "doc/interface.rst",

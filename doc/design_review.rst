@@ -147,3 +147,62 @@ Findings from implementation
        the columns. Review finding R10 no longer applies, since no bank is
        turned.
      - the first global route after the change, recorded in runs/
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements found four more cases.
+Each was run on the design as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R15
+     - serious
+     - Tag *T* is cleared in cycle 3, but only the queues see the clear.
+       Rename keeps *T*'s bit in the instructions that it renames, and one
+       renamed in cycle 3 reaches its queue in cycle 5, after the clear. *T*
+       is offered from cycle 4 and taken by a younger branch *N*. When *N*
+       mispredicts, the kill mask holds *T* and removes the older
+       instruction.
+     - ``rn_clear_valid`` and ``rn_clear_mask`` give rename the clear in
+       cycle 3. The queues see it in cycles 3 to 6, three cycles being the
+       core's longest rename-to-queue delay, and the tag is offered again
+       from cycle 7.
+     - the rename-to-queue scoreboard of the testbench, in every run, and
+       the run ``clear_reuse``
+   * - R16
+     - serious
+     - Banks turned by 90 degrees put their fins and gates at right angles to
+       the rest of the die, which the FinFET process cannot build. The
+       abstract macro hides this from placement, DRC and LVS.
+     - Already removed by R14: every bank stands upright (R0 or MY).
+     - the floorplan check in CI, which fails on a bank turned by 90 degrees
+   * - R17
+     - serious
+     - If rename raises ``rn_tag_req`` in answer to the same cycle's grant,
+       the path needs the grant at rename before the request must leave it.
+       The grant may leave the block at 772 ps and the request must arrive
+       by 440 ps, so the path fails at integration while both port
+       constraints pass.
+     - The specification forbids the dependency. Rename requests whenever it
+       has a branch, both sides register request and grant, and a take is
+       their AND in one cycle. Refused requests are repeated.
+     - the run ``blind_request``
+   * - R18
+     - serious
+     - A register port reset of two ``reg_clk`` cycles with a write pending.
+       The core side synchronized the pin by itself and left reset before the
+       register side had cleared its request register, so it saw the old
+       request and made the abandoned write after the reset.
+     - The core side's reset is the register side's synchronized reset,
+       synchronized again into ``core_clk``. After that reset a request is
+       taken only once the synchronized request has been seen low, which
+       also covers a reset that the synchronizer holds for one cycle only.
+     - the run ``reg_reset_short``

@@ -83,7 +83,7 @@ Ports
    * - ``kc_clear_mask``
      - out
      - 10 x 80
-     - tags resolved correct and freed, queue *q* in ``[80q+79:80q]``; zero
+     - tags resolved correct and cleared, queue *q* in ``[80q+79:80q]``; zero
        while its valid is low
    * - ``rn_grant_valid``
      - out
@@ -112,7 +112,7 @@ Ports
    * - ``rn_clear_mask``
      - out
      - 80
-     - tags resolved correct and freed; zero while ``rn_clear_valid`` is low
+     - tags resolved correct and cleared; zero while ``rn_clear_valid`` is low
    * - ``rn_restore_valid``
      - out
      - 1
@@ -485,7 +485,11 @@ The core side therefore enters reset two or three core cycles after the
 register side, and leaves it two or three core cycles after the register side
 has left reset, when the registered request is already low. An access that
 the core side made before it entered reset stands. Every other access is
-abandoned and is never made after the reset, however short the reset. The
+abandoned and is never made after the reset, however short the reset. A
+request registered on the edge at which the register side enters reset is
+abandoned when both synchronizers resolve alike, as in simulation. In silicon
+they can resolve one cycle apart, and the access can then be made before the
+core side enters reset, so either outcome is correct for such a request. The
 core registers and counters are not affected. A request held high when the
 reset ends is taken as a new request.
 

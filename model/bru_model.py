@@ -55,6 +55,7 @@ class Inputs:
 
 class Outputs:
     __slots__ = ("kill_valid", "kill_mask", "clear_valid", "clear_mask",
+                 "rename_clear_valid", "rename_clear_mask",
                  "grant_valid", "grant_tag", "restore_valid", "restore_tag",
                  "restore_map", "restore_flptr", "restore_target")
 
@@ -63,6 +64,8 @@ class Outputs:
         self.kill_mask = 0
         self.clear_valid = False
         self.clear_mask = 0
+        self.rename_clear_valid = False
+        self.rename_clear_mask = 0
         self.grant_valid = False
         self.grant_tag = 0
         self.restore_valid = False
@@ -117,6 +120,8 @@ class BruModel:
     def reset(self):
         self.free = ALL_TAGS
         self.live = 0
+        # tags cleared at the end of each of the last three cycles, newest first
+        self.clearing = [0, 0, 0]
         self.quarantine = 0
         self.tag_limit = NUM_TAGS
         self.counters = {address: 0 for address in COUNTERS}
@@ -297,16 +302,20 @@ class BruModel:
         take_bit = 0 if take_tag is None else 1 << take_tag
         released = self.quarantine if release else 0
         events.released = released
-        self.free = (self.free & ~take_bit) | freed | released
+        self.free = (self.free & ~take_bit) | self.clearing[-1] | released
         self.live = (self.live | take_bit) & ~freed & ~kill
         self.quarantine = (self.quarantine & ~released) | kill
+        presented = freed | self.clearing[0] | self.clearing[1] | self.clearing[2]
+        self.clearing = [freed] + self.clearing[:-1]
         if take_tag is not None:
             self.take_count += 1
             self.take_order[take_tag] = self.take_count
         assert self.free & self.live == 0
         assert self.free & self.quarantine == 0
         assert self.live & self.quarantine == 0
-        assert self.free | self.live | self.quarantine == ALL_TAGS
+        clearing = self.clearing[0] | self.clearing[1] | self.clearing[2]
+        assert clearing & (self.free | self.live | self.quarantine) == 0
+        assert self.free | self.live | self.quarantine | clearing == ALL_TAGS
 
         # pipeline registers
         self.snapshot = None if take_tag is None else (take_tag, inputs.snap_map, inputs.snap_flptr)
@@ -324,8 +333,10 @@ class BruModel:
         out = self.out.copy()
         out.kill_valid = self.kill_stage is not None
         out.kill_mask = self.kill_stage or 0
-        out.clear_mask = freed
-        out.clear_valid = freed != 0
+        out.clear_mask = presented
+        out.clear_valid = presented != 0
+        out.rename_clear_mask = freed
+        out.rename_clear_valid = freed != 0
         out.grant_valid = offer is not None
         out.grant_tag = offer or 0
         out.restore_valid = self.restore_stage is not None

@@ -36,6 +36,13 @@ def first_core_edge_after(time):
     return n
 
 
+def reg_cycle_at(time):
+    """reg cycle that holds a time; reg cycle 0 ends at the first edge."""
+    if time < REG_FIRST_EDGE_PS:
+        return 0
+    return (time - REG_FIRST_EDGE_PS) // REG_PS + 1
+
+
 def first_reg_edge_after(time):
     m = max(1, (time - REG_FIRST_EDGE_PS) // REG_PS + 1)
     while reg_edge(m) <= time:
@@ -72,14 +79,14 @@ CORE_FIELDS = [
     ("grant_valid", 1), ("kill_valid", 1), ("clear_valid", 1), ("restore_valid", 1),
     ("recovery_start", 1), ("sweep", 1), ("recovery_link", 3), ("grant_tag", TAG_BITS),
     ("valid", LINKS), ("mispredict", LINKS), ("tag", LINKS * TAG_BITS), ("rob", LINKS * 10),
-    ("kill_mask", NUM_TAGS), ("clear_mask", NUM_TAGS),
+    ("kill_mask", NUM_TAGS), ("clear_mask", NUM_TAGS), ("rename_clear_valid", 1), ("rename_clear_mask", NUM_TAGS),
     ("restore_tag", TAG_BITS), ("restore_flptr", 9), ("restore_target", 48), ("restore_source", 20),
 ]
 CORE_HEADER_FIELDS = [("cycles", 20), ("reg_cycles", 16), ("seed", 24), ("window_lo", 20),
                       ("window_hi", 20), ("figures", 1), ("sweep_check", 1), ("tags", 8)]
 REG_FIELDS = [
     ("rst_n", 1), ("request", 1), ("write", 1), ("address", 4), ("data", 32), ("expect", 32),
-    ("check", 1), ("ack_first", 16), ("ack_last", 16), ("mode", 2), ("drop_at", 16),
+    ("check", 1), ("ack_first", 16), ("ack_last", 16), ("mode", 2), ("drop_at", 16), ("ack_seen", 1),
 ]
 # the testbench derives the same layout from its own tag count
 CORE_BITS = (sum(width for _, width in CORE_FIELDS) + 15) // 16 * 16
@@ -111,6 +118,7 @@ class Request:
         self.mode = mode
         self.drop_at = drop_at
         self.exact = exact
+        self.drop_row = None
         self.sample_edge = None
         self.sync_cycle = None
         self.cycle = None
@@ -124,6 +132,8 @@ class Request:
             return False
         if self.mode == MODE_DROP:
             return m < self.drop_at
+        if self.mode == MODE_ABANDON and self.drop_row is not None and m >= self.drop_row:
+            return False
         return self.sample_edge is None or m < self.sample_edge
 
 
@@ -175,13 +185,19 @@ class Case:
     def reg_in_reset(self, m):
         return m < 2 or self.reg_rst_pin(m - 2) == 0
 
-    def reg_row_at(self, time):
-        """Register port row on the pins at a time; row m is driven at the falling edge of reg cycle m."""
-        return max(0, (time - REG_FIRST_EDGE_PS - REG_PS // 2) // REG_PS + 1)
-
     def handshake_in_reset(self, n):
-        """The core side of the handshake, reset by reg_rst_n through two core_clk flip-flops."""
-        return self.reg_rst_pin(self.reg_row_at(core_edge(n - 1))) == 0
+        """The core side of the handshake, reset by the reg_clk reset synchronizer through two core_clk flip-flops."""
+        return self.reg_in_reset(reg_cycle_at(core_edge(n - 1)))
+
+    def abandon_row(self, request):
+        """Row in which the requester drops an abandoned request: the first after its start with the reset pin
+        low in that row or the one before."""
+        m = request.start + 1
+        while self.reg_rst_pin(m - 1) and self.reg_rst_pin(m):
+            m += 1
+            if m > request.start + 64:
+                return None
+        return m
 
     def set_reg_reset(self, first, last):
         for m in range(first, last + 1):
@@ -213,6 +229,8 @@ class Case:
                 break
             self.reg_edges_seen = edge
             for request in self.requests:
+                if request.mode == MODE_ABANDON:
+                    request.drop_row = self.abandon_row(request)
                 if request.sample_edge is None and request.high_in(edge - 1) and not self.reg_in_reset(edge - 1):
                     request.sample_edge = edge
                     request.sync_cycle = first_core_edge_after(reg_edge(edge)) + 1
@@ -228,14 +246,13 @@ class Case:
         in_reset = self.core_in_reset(n)
         self._reg_edges_until(core_edge(n + 1))
 
-        # an access that the core side has not made when its reset comes is abandoned; the pin stays low
-        # for two rows so that the register side drops the request before the core side leaves reset
+        # an access that the core side has not made when its reset comes is abandoned, and the registered
+        # request is low again before the core side leaves reset
         handshake_reset = self.handshake_in_reset(n)
         if handshake_reset:
-            row = self.reg_row_at(core_edge(n - 1))
             for request in self.requests:
                 if request.sample_edge is not None and request.cycle is None and not request.abandoned:
-                    assert self.reg_rst_pin(row + 1) == 0 or self.reg_rst_pin(row - 1) == 0
+                    assert request.mode != MODE_NORMAL, "access at reg cycle %d cut by a reset" % request.start
                     request.abandoned = True
         performed = None
         for request in self.requests:
@@ -299,6 +316,7 @@ class Case:
         row["check"] = int(n >= 3)
         row.update(kill_valid=int(out.kill_valid), kill_mask=out.kill_mask,
                    clear_valid=int(out.clear_valid), clear_mask=out.clear_mask,
+                   rename_clear_valid=int(out.rename_clear_valid), rename_clear_mask=out.rename_clear_mask,
                    grant_valid=int(out.grant_valid), grant_tag=out.grant_tag,
                    restore_valid=int(out.restore_valid))
         if out.restore_valid:
@@ -332,6 +350,15 @@ class Case:
         for request in self.requests:
             if request.mode == MODE_NORMAL:
                 assert request.cycle is not None, "access never made at reg cycle %d" % request.start
+            if request.mode == MODE_ABANDON:
+                assert request.drop_row is not None, "abandoned access at reg cycle %d with no reset" % request.start
+                if request.cycle is not None:
+                    assert request.ack_first > request.drop_row, "access at reg cycle %d ends before its reset" % (
+                        request.start)
+
+    def ack_shown(self, request):
+        """The acknowledge synchronizer, csr_rdata and csr_ack load on the three edges before ack_first."""
+        return not any(self.reg_in_reset(m) for m in range(request.ack_first - 4, request.ack_first))
 
     def reg_rows(self):
         last = max([first_reg_edge_after(core_edge(self.n))] + [request.start for request in self.requests])
@@ -345,6 +372,10 @@ class Case:
                            drop_at=request.drop_at or 0)
                 if request.mode == MODE_NORMAL:
                     row.update(expect=request.value, check=1, ack_first=request.ack_first, ack_last=request.ack_last)
+                elif request.mode == MODE_ABANDON and request.cycle is not None and self.ack_shown(request):
+                    # made before the reset, and the acknowledge got through before the port entered reset
+                    row.update(expect=request.value, check=1, ack_first=request.ack_first, ack_last=request.ack_last,
+                               ack_seen=1)
             rows.append(row)
         return rows
 
@@ -432,7 +463,7 @@ class Core:
         report.count = count
         return report
 
-    def cycle(self, reports=(), take="offer", rst_n=1, due=None):
+    def cycle(self, reports=(), take=False, rst_n=1, due=None):
         n = self.case.n
         pins = [None] * LINKS
         for report in reports:
@@ -440,8 +471,6 @@ class Core:
             if report.mispredict and not self.case.core_in_reset(n) and self.model.live >> report.tag & 1:
                 assert abs(report.count - self.oldest_count()) < 480, "ROB positions too far apart"
             pins[report.link] = report
-        if take == "offer":
-            take = self.model.out.grant_valid
         events = self.case.tick(pins, bool(take), rst_n)
         if events.in_reset:
             self.branches = {}
@@ -497,7 +526,7 @@ class Core:
         taken = 0
         guard = 0
         while taken < count:
-            events = self.cycle(take="offer", due=due)
+            events = self.cycle(take=True, due=due)
             taken += events.take_tag is not None
             guard += 1
             assert guard < 4 * count + 20, "tags not offered"
@@ -518,20 +547,20 @@ class Core:
         while self.model.in_progress() or self.model.quarantine:
             self.cycle(take=False)
 
-    def power_on(self, cycles=4):
+    def power_on(self, cycles=4, take=False):
         for _ in range(cycles + 1):
-            self.case.tick(rst_n=0)
-        self.idle(4)
+            self.case.tick(take=take, rst_n=0)
+        self.idle(4, take=take)
 
 
 class Traffic:
     """Branch reports on every link, with takes and mispredicts mixed in."""
 
-    def __init__(self, core, take=1.0, refused=0.0, mispredict=0.12, replace=0.3, wrong_path=0.0,
+    def __init__(self, core, take=1.0, mispredict=0.12, replace=0.3, wrong_path=0.0,
                  not_live=0.0, low=24, high=40, duplicates=1.0, older_needed=10):
         self.core = core
         self.take = take
-        self.refused = refused
+        self.waiting = False
         self.mispredict = mispredict
         self.replace = replace
         self.wrong_path = wrong_path
@@ -610,11 +639,12 @@ class Traffic:
             elif rng.random() < self.duplicates:
                 branch, mispredict = rng.choice(sources)
                 reports.append(core.report(link, branch.tag, mispredict, count=branch.count))
-        if model.out.grant_valid:
-            take = rng.random() < self.take
-        else:
-            take = rng.random() < self.refused
-        events = core.cycle(reports, take, rst_n)
+        # rename requests whenever a branch waits, whatever is offered, and repeats a refused request
+        if not self.waiting:
+            self.waiting = rng.random() < self.take
+        events = core.cycle(reports, self.waiting, rst_n)
+        if events.take_tag is not None:
+            self.waiting = False
         self.previous = [(core_branch, mispredict) for core_branch, mispredict in primary if not mispredict]
         return events
 
@@ -735,7 +765,7 @@ def sweep(core):
     case = core.case
     core.resolve_all(per_cycle=4)
     core.wait_recovery_end()
-    core.idle(3)
+    core.idle(8)
     case.in_sweep = True
     case.sweep_check = True
     core.fill(NUM_TAGS)
@@ -1025,7 +1055,7 @@ def core_reset(seed):
     core = Core(case, long_share=0.1)
     core.power_on()
     read_all(core, range(9))
-    traffic = Traffic(core, take=0.9, refused=0.3, mispredict=0.15, replace=0.5, wrong_path=0.1,
+    traffic = Traffic(core, take=0.9, mispredict=0.15, replace=0.5, wrong_path=0.1,
                       not_live=0.05, older_needed=6, low=16, high=30)
     wait_op(core, case.csr(True, bru.TAG_LIMIT, NUM_TAGS - 1), traffic)
     traffic.run(120)
@@ -1080,10 +1110,14 @@ def core_reset(seed):
     return case
 
 
-def reg_reset(seed):
-    case = Case("reg_reset", seed)
-    core = Core(case, long_share=0.1)
+def reg_reset_short(seed):
+    case = Case("reg_reset_short", seed)
+    core = Core(case, latency=(300, 400))
     core.power_on()
+    core.fill(6)
+    reset_sweep(core)
+
+    # the same resets in mid-traffic
     traffic = Traffic(core, mispredict=0.1, older_needed=6, low=16, high=30)
     traffic.run(40)
     wait_op(core, case.csr(True, bru.TAG_LIMIT, 0x50), traffic)
@@ -1108,16 +1142,16 @@ def reg_reset(seed):
     assert held.sample_edge == start + 7
     wait_op(core, case.csr(False, bru.TAG_LIMIT), traffic)
 
-    # a second access right after a short reset, then a read of a counter with the core idle
+    # an access right after the shortest reset
     start = case.reg_now() + 1
-    case.set_reg_reset(start, start)
-    wait_op(core, case.csr(True, bru.TAG_LIMIT, 0x7F, start=start + 3), traffic)
-
-    # a write that the core side has not made when the reset pin falls is abandoned
-    start = case.reg_now() + 1
-    abandoned = case.csr(True, bru.TAG_LIMIT, 0x33, start=start, mode=MODE_ABANDON)
     case.set_reg_reset(start, start + 1)
-    last = case.csr(False, bru.TAG_LIMIT, start=start + 4)
+    wait_op(core, case.csr(True, bru.TAG_LIMIT, 0x7F, start=start + 4), traffic)
+
+    # a write sampled in the cycle before the port enters reset is abandoned
+    start = case.reg_now() + 2
+    abandoned = case.csr(True, bru.TAG_LIMIT, 0x33, start=start, mode=MODE_ABANDON)
+    case.set_reg_reset(start - 1, start)
+    last = case.csr(False, bru.TAG_LIMIT, start=start + 3)
     wait_op(core, last, traffic)
     assert abandoned.abandoned and abandoned.sample_edge is not None and last.value == 0x7F
 
@@ -1126,12 +1160,61 @@ def reg_reset(seed):
         request = case.csr(delay % 2 == 1, bru.TAG_LIMIT, 0x7E - delay)
         while request.cycle is None:
             traffic.cycle()
-        case.set_reg_reset(request.ack_first + delay, request.ack_first + delay)
+        case.set_reg_reset(request.ack_first + delay, request.ack_first + delay + 1)
         wait_op(core, request, traffic)
     core.resolve_all()
     core.wait_recovery_end()
     wait_op(core, case.csr(False, bru.RECOVERIES))
     return case
+
+
+def reset_sweep(core):
+    """Register port resets of the shortest width and one cycle more, starting at every reg cycle of an
+    access, from two cycles before its request to the fall of its acknowledge. Each is followed by an access
+    in the first cycle after the reset, which reads back whether a write stood."""
+    case = core.case
+    model = core.model
+    index = 0
+    for width in (2, 3):
+        for phase in range(-2, 10):
+            for kind in ("read", "limit", "clear"):
+                index += 1
+                value = 2 * index % 0x7E + 1
+                if kind == "clear":
+                    for link in range(3):
+                        tag = [tag for tag in tags_of(model.free) if core.settled(tag)][link]
+                        core.cycle([core.report(link, tag, False, count=core.count)])
+                    core.idle(3)
+                start = case.reg_now() + 2 + max(0, -phase)
+                first = start + phase
+                case.set_reg_reset(first, first + width - 1)
+                after = first + width + 2
+                # the requester drops its request when it sees the reset pin low, unless csr_ack came first
+                held = phase + width < 1
+                mode = MODE_ABANDON if phase <= 4 and not held else MODE_NORMAL
+                if kind == "read":
+                    request = case.csr(False, bru.TAG_LIMIT, start=start, mode=mode, exact=True)
+                elif kind == "limit":
+                    request = case.csr(True, bru.TAG_LIMIT, value, start=start, mode=mode, exact=True)
+                else:
+                    request = case.csr(True, bru.COUNTER_CLEAR, 1, start=start, mode=mode, exact=True)
+                if held:
+                    # raised in the reset and taken in the first cycle after it
+                    wait_op(core, request)
+                    assert request.sample_edge == after + 1
+                    after = case.reg_now() + 1
+                if kind == "read":
+                    follow = case.csr(True, bru.TAG_LIMIT, value + 1, start=after, exact=True)
+                elif kind == "limit":
+                    follow = case.csr(False, bru.TAG_LIMIT, start=after, exact=True)
+                else:
+                    follow = case.csr(False, bru.REPORTS_NOT_LIVE, start=after, exact=True)
+                assert follow.start == after
+                wait_op(core, follow)
+                if kind == "limit":
+                    stood = request.cycle is not None
+                    assert (follow.value == value) == stood, (phase, width, follow.value, value)
+    wait_op(core, case.csr(True, bru.TAG_LIMIT, NUM_TAGS))
 
 
 def csr_core_reset(seed):
@@ -1216,13 +1299,16 @@ def registers(seed):
 
     # counters from mixed traffic, read with the core idle
     core.fill(12)
-    traffic = Traffic(core, take=0.9, refused=0.3, mispredict=0.2, replace=0.5, wrong_path=0.1,
+    traffic = Traffic(core, take=0.9, mispredict=0.2, replace=0.5, wrong_path=0.1,
                       not_live=0.05, older_needed=5, low=12, high=30)
     traffic.run(250)
     # every address with tags live and every counter above zero
-    core.wait_recovery_end()
-    core.idle(3)
-    assert core.model.live and all(core.model.counters.values()), core.model.counters
+    while True:
+        core.wait_recovery_end()
+        core.idle(3)
+        if core.model.live and all(core.model.counters.values()):
+            break
+        traffic.run(20)
     read_all(core, range(16))
     for address in list(range(1, 16)):
         wait_op(core, case.csr(True, address, 0xFFFFFFFE if address == bru.COUNTER_CLEAR else 0xFFFFFFFF))
@@ -1297,10 +1383,73 @@ def registers(seed):
     return case
 
 
-def tag_pressure(seed):
-    case = Case("tag_pressure", seed)
+def clear_reuse(seed):
+    case = Case("clear_reuse", seed)
     core = Core(case, latency=(400, 500))
     core.power_on()
+    for limit in (4, 5, 6, 8, 7, 4):
+        wait_op(core, case.csr(True, bru.TAG_LIMIT, limit))
+        for variant in range(6):
+            reuse_round(core, limit, variant)
+        core.resolve_all(per_cycle=4)
+        core.wait_recovery_end()
+        core.idle(4)
+    wait_op(core, case.csr(True, bru.TAG_LIMIT, NUM_TAGS))
+    core.idle(8)
+    pressure(core)
+    return case
+
+
+def reuse_round(core, limit, variant):
+    """Every tag below a small limit is live, so a cleared tag is the only one free and is taken again in
+    the first cycle in which it can be offered. Its new owner, or an older branch, then mispredicts as soon
+    as the core allows."""
+    case = core.case
+    model = core.model
+    rng = case.rng
+    below = (1 << limit) - 1
+    guard = 0
+    while model.live & below != below or not all(core.settled(tag) for tag in range(limit)):
+        core.cycle(take=True)
+        guard += 1
+        assert guard < 80, "tags below the limit not taken"
+    ordered = [branch for branch in core.by_age() if branch.tag < limit]
+    assert len(ordered) == limit and not any(branch.resolved for branch in ordered)
+    old = ordered[variant % limit]
+    start = case.n
+    old.resolved = True
+    core.cycle([core.report(rng.randrange(LINKS), old.tag, False)], take=True)
+    if variant % 2:
+        other = [branch for branch in ordered if branch is not old][variant % (limit - 1)]
+        other.resolved = True
+        core.cycle([core.report(rng.randrange(LINKS), other.tag, False)], take=True)
+    while case.take_cycle.get(old.tag, -1) <= start:
+        core.cycle(take=True)
+    retaken = case.take_cycle[old.tag]
+    assert retaken == start + 7, retaken - start
+    while case.n < retaken + 4:
+        core.cycle(take=True)
+    owner = core.branches[old.tag]
+    older = [branch for branch in core.by_age() if branch.count < owner.count and not branch.resolved]
+    victim = older[0] if variant % 3 == 2 and older else owner
+    victim.resolved = True
+    links = rng.sample(range(LINKS), 2)
+    reports = [core.report(links[0], victim.tag, True)]
+    # a correct report of a younger branch in the same cycle, whose clear the kill overrides
+    younger = [branch for branch in core.by_age() if branch.count > victim.count and not branch.resolved
+               and core.settled(branch.tag)]
+    if variant % 4 == 3 and younger:
+        younger[0].resolved = True
+        reports.append(core.report(links[1], younger[0].tag, False))
+    core.cycle(reports, take=True)
+    for _ in range(14):
+        core.cycle(take=True)
+
+
+def pressure(core):
+    """Every tag taken, then frees, offers and recoveries with few or no tags free."""
+    case = core.case
+    assert core.model.free == (1 << NUM_TAGS) - 1
     # takes in every cycle until no tag is free; the requests go on and are refused
     for _ in range(NUM_TAGS + 8):
         core.cycle(take=True)
@@ -1309,7 +1458,7 @@ def tag_pressure(seed):
     play(core, {0: [(0, 40, False), (5, 17, False)]}, 12, take=False, keep=NUM_TAGS)
     # rename takes every third offer
     for index in range(12):
-        core.cycle(take=index % 3 == 2 and core.model.out.grant_valid)
+        core.cycle(take=index % 3 == 2)
     # one free tag is offered every other cycle
     play(core, {0: [(2, 33, False)]}, 10, take=False, keep=NUM_TAGS)
     play(core, {}, 4, take=True, keep=NUM_TAGS)
@@ -1327,7 +1476,6 @@ def tag_pressure(seed):
     order_sweep(core)
     link_sweep(core)
     sweep(core)
-    return case
 
 
 def link_sweep(core):
@@ -1349,7 +1497,7 @@ def order_sweep(core):
     every = (1 << NUM_TAGS) - 1
     core.resolve_all(per_cycle=4)
     core.wait_recovery_end()
-    core.idle(3)
+    core.idle(8)
 
     def refill():
         while model.live != every:
@@ -1379,13 +1527,42 @@ def order_sweep(core):
         recover(tag)
 
 
-def random_traffic(seed):
-    case = Case("random", seed)
+def blind_request(seed):
+    case = Case("blind_request", seed)
     core = Core(case, latency=(4, 20), long_share=0.1)
-    core.power_on()
-    traffic = Traffic(core, take=0.85, refused=0.3, mispredict=0.2, replace=0.5, wrong_path=0.1,
+    # rename requests through the power-on reset and every cycle after it, offer or not
+    core.power_on(take=True)
+    traffic = Traffic(core, mispredict=0.25, replace=0.5, older_needed=3, low=8, high=40)
+    traffic.run(150)
+    wait_op(core, case.csr(False, bru.REQUESTS_REFUSED, exact=True), traffic)
+
+    # a limit of 0 refuses every request, and a small one most
+    for limit in (0, 3, NUM_TAGS):
+        wait_op(core, case.csr(True, bru.TAG_LIMIT, limit, exact=True), traffic)
+        traffic.run(50)
+        wait_op(core, case.csr(False, bru.REQUESTS_REFUSED, exact=True), traffic)
+
+    # held through core resets and in the first cycle after each
+    for length in (1, 3, 9):
+        traffic.run(30)
+        reset_core(core, length, traffic)
+        first_cycle_access(core)
+        wait_op(core, case.csr(False, bru.REQUESTS_REFUSED, exact=True), traffic)
+
+    # recoveries back to back with the request held
+    for spacing in (0, 1, 2, 5):
+        core.resolve_all(per_cycle=4)
+        core.wait_recovery_end()
+        core.fill(16)
+        ordered = eligible(core, 12, keep=16)
+        script = {0: [(1, ordered[8].tag, True)]}
+        script.setdefault(spacing, []).append((6, ordered[4].tag, True))
+        play(core, script, 20, keep=16)
+    wait_op(core, case.csr(False, bru.REQUESTS_REFUSED, exact=True))
+
+    # mixed traffic with register accesses, exact to the access cycle
+    traffic = Traffic(core, take=0.85, mispredict=0.2, replace=0.5, wrong_path=0.1,
                       not_live=0.05, low=8, high=50, duplicates=0.7, older_needed=3)
-    # register accesses under traffic, exact to the access cycle
     addresses = [bru.LIVE_COUNT, bru.REPORTS_NOT_LIVE, bru.RECOVERIES, bru.REQUESTS_REFUSED, bru.TAG_LIMIT,
                  bru.WRITES_DROPPED, bru.MISPREDICTS_DROPPED, bru.REPLACED]
     for block in range(12):
@@ -1405,11 +1582,11 @@ SCENARIOS = {
     "replace": replace,
     "same_rob": same_rob,
     "core_reset": core_reset,
-    "reg_reset": reg_reset,
     "csr_core_reset": csr_core_reset,
     "registers": registers,
-    "tag_pressure": tag_pressure,
-    "random": random_traffic,
+    "clear_reuse": clear_reuse,
+    "blind_request": blind_request,
+    "reg_reset_short": reg_reset_short,
 }
 
 
