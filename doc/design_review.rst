@@ -176,7 +176,10 @@ Each was run on the design as it then stood.
        core's longest rename-to-queue delay, and the tag is offered again
        from cycle 7.
      - the rename-to-queue scoreboard of the testbench, in every run, and
-       the run ``clear_reuse``
+       the run ``clear_reuse``. On the previous design both failed: tag 0
+       was taken again four cycles after its report while instructions
+       renamed two cycles earlier still carried its bit, and a later kill
+       removed one of them.
    * - R16
      - serious
      - Banks turned by 90 degrees put their fins and gates at right angles to
@@ -194,7 +197,9 @@ Each was run on the design as it then stood.
      - The specification forbids the dependency. Rename requests whenever it
        has a branch, both sides register request and grant, and a take is
        their AND in one cycle. Refused requests are repeated.
-     - the run ``blind_request``
+     - the run ``blind_request``, which holds the request high through
+       resets, recoveries and a tag limit of 0. The previous design already
+       took a request only with an offer, so only the specification changed.
    * - R18
      - serious
      - A register port reset of two ``reg_clk`` cycles with a write pending.
@@ -205,4 +210,7 @@ Each was run on the design as it then stood.
        synchronized again into ``core_clk``. After that reset a request is
        taken only once the synchronized request has been seen low, which
        also covers a reset that the synchronizer holds for one cycle only.
-     - the run ``reg_reset_short``
+     - the run ``reg_reset_short``, 72 resets of two and three cycles at
+       every phase against a read and two writes. On the previous design an
+       abandoned ``TAG_LIMIT`` write and an abandoned counter clear were made
+       after a two-cycle reset.

@@ -238,7 +238,7 @@ Pins are placed by edge:
      - 1,620
    * - rename
      - both notch edges
-     - 1,107
+     - 1,188
    * - register port
      - east, below the notch
      - 73
@@ -248,8 +248,8 @@ Pins are placed by edge:
 
 The rename pins follow the map table. Registers 0 to 31 run down the notch's
 west edge and 32 to 63 east along its south edge, with each register's eight
-write bits beside its eight restore bits and the control and tag pins at the
-inner corner. The order is the committed file flow/rename_pin_order.csv,
+write bits beside its eight restore bits and the control, tag and clear pins
+at the inner corner. The order is the committed file flow/rename_pin_order.csv,
 which the flow reads and which is part of the hand-off.
 
 The macros block M1 to M4. In the west group only the far column's 256
@@ -260,7 +260,10 @@ banks stand upright with their pins facing west, toward the logic, because
 the macro's pins cannot be reached when it is turned (review finding R14).
 Its near (west) column's registers lie west of it, the far column's in the
 channel, and their rename wires run north on M5 and M7 to the notch's south
-edge, which lies one 10.8 um strip above the banks.
+edge, which lies one 16.2 um strip above the banks. The rename wires of
+registers 32 to 63 turn west in that strip, so placement is held to half
+density there. With a 10.8 um strip at full density the first global route
+overflowed in it and did not converge.
 
 Sizes
 -----
@@ -300,8 +303,8 @@ L's core of 19,724 um2.
      - M5, M7
    * - notch, west edge
      - 61.6 um
-     - 578
-     - 0.103 um
+     - 659
+     - 0.093 um
      - M4, M6 every 2 or 3 tracks
    * - notch, south edge
      - 53.9 um

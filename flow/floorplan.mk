@@ -30,7 +30,7 @@ export RENAME_PIN_ORDER = $(FLOORPLAN_DIR)/rename_pin_order.csv
 # The strip along the notch edge holds the near banks' write data and restore
 # registers, the channel between the columns the far banks'.
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/scripts/macro_place.tcl
-export MACRO_STRIP_WIDTH ?= 10.8
+export MACRO_STRIP_WIDTH ?= 16.2
 export MACRO_CHANNEL_WIDTH ?= 10.8
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16

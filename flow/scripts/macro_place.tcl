@@ -72,3 +72,4 @@ foreach {number x y} $south_group {
 foreach inst $macros {
   $inst setPlacementStatus LOCKED
 }
+
