@@ -35,9 +35,10 @@ CTS_INPUTS := flow/cts.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl sta
 GRT_INPUTS := flow/route.mk flow/scripts/grt_post.tcl flow/scripts/stage_summary.tcl
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
+VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
-	$(CTS_INPUTS) $(GRT_INPUTS) $(FINISH_INPUTS),$(wildcard flow/scripts/*.tcl))
+	$(CTS_INPUTS) $(GRT_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 TOOLS := $(shell yosys -V) openroad $(shell openroad -version)
 SETTINGS := NUM_TAGS=$(NUM_TAGS) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(TOOLS)
 
@@ -175,3 +176,4 @@ ci-flow: place
 		check-reset-x check-reset-x-selftest check-scan-shift check-scan-shift-selftest
 
 ci: model-check bench ci-flow
+include flow/views.mk

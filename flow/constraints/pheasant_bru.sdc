@@ -52,7 +52,14 @@ if {$MODE eq "shift"} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written with PORT_DRIVER none, because
+# write_timing_model would count the clock port's driver into every arc.
+if {![info exists PORT_DRIVER]} {
+  set PORT_DRIVER BUFx2_ASAP7_75t_R
+}
+if {$PORT_DRIVER ne "none"} {
+  set_driving_cell -lib_cell $PORT_DRIVER -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
