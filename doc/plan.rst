@@ -261,9 +261,10 @@ the macro's pins cannot be reached when it is turned (review finding R14).
 Its near (west) column's registers lie west of it, the far column's in the
 channel, and their rename wires run north on M5 and M7 to the notch's south
 edge, which lies one 16.2 um strip above the banks. The rename wires of
-registers 32 to 63 turn west in that strip, so placement is held to half
-density there. With a 10.8 um strip at full density the first global route
-overflowed in it and did not converge.
+registers 32 to 63 turn west in that strip, so a soft placement blockage
+keeps the global placer's logic out of it, while legalization and repair may
+still use it. With a 10.8 um strip filled by the placer, the first global
+route overflowed there and did not converge.
 
 Sizes
 -----

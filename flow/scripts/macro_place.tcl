@@ -73,3 +73,14 @@ foreach inst $macros {
   $inst setPlacementStatus LOCKED
 }
 
+
+# strip above the south banks
+# The rename wires of registers 32 to 63 turn west in this strip towards the
+# banks' pins. The soft blockage keeps the global placer's logic out of it,
+# while legalization and repair may still use it.
+set strip_bottom [expr {$upper_y + $long + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+create_blockage -soft -region [list \
+  [expr {double($notch_x) / $dbu}] [expr {double($strip_bottom) / $dbu}] \
+  [expr {double($core_right) / $dbu}] [expr {double($notch_y - $edge_space) / $dbu}]]
+puts [format "strip above the south banks: y %.3f to %.3f um, soft blockage" \
+  [expr {double($strip_bottom) / $dbu}] [expr {double($notch_y - $edge_space) / $dbu}]]
