@@ -43,6 +43,37 @@ acknowledge fall time.
 
 A second draw (``--seed 2``) caught 29 of 30 and 19 of 20.
 
+After the second review (commit 4af059e), the bench gained the
+rename-to-queue scoreboard and the runs ``clear_reuse``, ``blind_request``
+and ``reg_reset_short``, which absorbed ``tag_pressure``, ``random`` and
+``reg_reset``. The same command on 4af059e, with the default seed and four
+threads, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - result
+     - bar
+   * - general mutants caught
+     - 28 of 30 (93.3%)
+     - 85%
+   * - control mutants caught
+     - 18 of 20 (90%)
+     - 70%
+   * - lines covered
+     - 232 of 232 (100%)
+     - 90%
+   * - branches covered
+     - 61 of 61 (100%)
+     - 90%
+   * - CPU time of the twelve runs
+     - 1.5 s
+     - 40 s
+
+The four survivors of that draw are the first four of the table below.
+
 Survivors
 ---------
 

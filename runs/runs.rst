@@ -81,6 +81,16 @@ Runs
      - not converged after 51 extra iterations
      - not run
      - 58.5% of the L
+   * - strip above the south banks widened to 16.2 um, with and without
+       blockages (Global route and the strip above the south banks)
+     - cf90cd8 netlist, flow of 262ef59
+     - global route
+     - +4.0 (SS, propagated)
+     - 0
+     - met
+     - 0 with the soft blockage; not converged without it
+     - not run
+     - 57.9% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation
