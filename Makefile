@@ -57,7 +57,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth floorplan place cts grt route final signoff power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
+.PHONY: all setup synth floorplan place cts grt route final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
 
 all: final
 
@@ -117,8 +117,31 @@ final: route
 	cp $(RESULTS)/6_final.gds $(PRODUCTS)/final.gds
 	@head -11 $(REPORTS)/6_final_summary.txt
 
+# the whole signoff run, then the project's own checks of the routed design
 signoff: final
-	signoff run signoff/pheasant_bru.toml -j $(NUM_CORES) --out build/signoff-full
+	status=0; \
+	signoff run signoff/pheasant_bru.toml -j $(NUM_CORES) --out build/signoff-full || status=$$?; \
+	$(MAKE) --no-print-directory own-final views || status=1; \
+	exit $$status
+
+# The routed design is held to the floorplan and scan targets, its netlist to
+# the scan shift and four-state reset simulations, and its clocks reported
+# with extracted parasitics.
+FINAL_OWN := build/own-final
+own-final: final
+	mkdir -p $(FINAL_OWN)
+	$(ORFS) $(addprefix print-,$(FLOORPLAN_SETTINGS)) > $(FINAL_OWN)/floorplan_settings.txt
+	openroad -threads 1 -python -exit scripts/check_floorplan.py --odb $(PRODUCTS)/final.odb \
+		--settings $(FINAL_OWN)/floorplan_settings.txt --pin-order flow/rename_pin_order.csv \
+		--chains $(PRODUCTS)/scan_chains.txt | tee $(FINAL_OWN)/floorplan.log
+	$(PYTHON_EXE) scripts/check_slvt_share.py $(RESULTS)/6_final.v | tee $(FINAL_OWN)/slvt.log
+	$(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: *//' | tr ' ' '\n' | grep . > $(FINAL_OWN)/lef_set.txt
+	$(PYTHON_EXE) scripts/check_no_64x256.py $(PRODUCTS)/synth.v $(RESULTS)/6_final.v $(PRODUCTS)/final.gds \
+		$$(cat $(FINAL_OWN)/lef_set.txt) | tee $(FINAL_OWN)/no_64x256.log
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v OWN_DIR=$(FINAL_OWN)
+	$(MAKE) --no-print-directory check-reset-x RESET_NETLIST=$(RESULTS)/6_final.v OWN_DIR=$(FINAL_OWN)
+	$(MAKE) --no-print-directory report-clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=$(RESULTS)/6_final.sdc \
+		CLOCK_SPEF=$(RESULTS)/6_final.spef OWN_DIR=$(FINAL_OWN)
 
 # feed points of the static drop analysis, written into the signoff configuration
 power-sources: place

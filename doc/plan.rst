@@ -100,7 +100,8 @@ Cycle 0 is the cycle in which a report is on the pins.
        registers
    * - 3
      - matrix row of the winner read into the kill vector; winner's tag on
-       the bank address pins; clear presented at the queue ports
+       the bank address pins; clear presented at the rename port and at the
+       queue ports, which see it again in cycles 4 to 6
    * - 4
      - kill vector loaded into the queue port registers; bank data loaded
        into the restore register
@@ -180,8 +181,10 @@ Resets
 
 Each reset pin is asynchronous and passes a two-flop synchronizer in its own
 domain, and every flip-flop then resets synchronously, because no ASAP7 scan
-flip-flop has an asynchronous reset. ``reg_rst_n`` is also synchronized into
-``core_clk`` for the core side of the register port handshake. What a reset of
+flip-flop has an asynchronous reset. The register side's synchronized reset
+is synchronized again into ``core_clk`` for the core side of the register port
+handshake, so that the core side leaves reset only after the request register
+has been cleared (review finding R18). What a reset of
 one domain alone does is given in "Pheasant-BRU interface", section Resets.
 
 Scan
@@ -321,6 +324,16 @@ L's core of 19,724 um2.
 Pins alternate between the two layers of an edge, so the tightest edges, the
 west edge and the notch, keep at least one free track between two pins on
 the same layer.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5ca21a6, the last change to ``rtl/``, which
+carries the second review's fixes. At freeze the die is 154.008 x 153.900 um
+(an L of 20,384 um2, whose bounding box is 23,702 um2), and the
+placed design fills 55.2% of the L's core of 19,724 um2 (45,138 cells, flow
+of commit 262ef59). Later RTL changes need a reason from a report, a review
+or a failing test.
 
 Power grid
 ----------
