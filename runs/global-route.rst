@@ -103,3 +103,30 @@ The logic that filled the strip moved into the corner west of bank 4 and into
 the channel between the bank columns, both at 35 to 60% density. The tree
 needed 1,800 fewer cells, most of them hold buffers. The design keeps the
 16.2 um strip with the soft blockage.
+
+Routed run
+----------
+
+The frozen RTL (5ca21a6) with the flow of 262ef59 placed 45,138 cells at
+55.2% of the L's core, and the clock tree ended with setup +3.2 ps at SS and
+hold met (+17.4 ps at SS, +12.6 ps at FF). Its global route needed 16 extra
+iterations, with the remaining overflow (99 tracks after five) in the
+dependency matrix at the middle of the die, and then ended with none:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after global route and repair
+     - SS
+     - FF
+   * - setup WNS
+     - 0.0 ps
+     - +331.7 ps
+   * - hold, worst endpoint
+     - +15.6 ps
+     - +13.6 ps
+
+The database then held 54,121 cells (4.9% SLVT) covering 59.9% of the L's
+core. The picture, runs/global-route.png, shows the cells of that database
+coloured by unit, with the strip above banks 4 to 7 left to the wires.
