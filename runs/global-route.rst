@@ -130,3 +130,71 @@ dependency matrix at the middle of the die, and then ended with none:
 The database then held 54,121 cells (4.9% SLVT) covering 59.9% of the L's
 core. The picture, runs/global-route.png, shows the cells of that database
 coloured by unit, with the strip above banks 4 to 7 left to the wires.
+
+Clocks and views on the database after global route
+---------------------------------------------------
+
+``make report-clocks`` on that database, with parasitics estimated from
+placement and clock wires on M5, gave the insertion delays below. The banks
+are clocked early on purpose, from a buffer beside each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 10 14 14 14 12
+
+   * - domain
+     - corner
+     - sinks
+     - min (ps)
+     - max (ps)
+     - mean (ps)
+     - skew (ps)
+   * - ``core_clk`` flip-flops
+     - SS
+     - 11,702
+     - 360.8
+     - 446.4
+     - 397.6
+     - 85.6
+   * - ``core_clk`` banks
+     - SS
+     - 8
+     - 234.0
+     - 415.3
+     - 307.7
+     - 181.4
+   * - ``reg_clk`` flip-flops
+     - SS
+     - 51
+     - 108.4
+     - 109.4
+     - 109.1
+     - 1.1
+   * - ``core_clk`` flip-flops
+     - FF
+     - 11,702
+     - 209.5
+     - 259.7
+     - 231.8
+     - 50.2
+   * - ``core_clk`` banks
+     - FF
+     - 8
+     - 142.5
+     - 243.6
+     - 183.9
+     - 101.1
+   * - ``reg_clk`` flip-flops
+     - FF
+     - 51
+     - 59.2
+     - 60.1
+     - 59.7
+     - 0.9
+
+The views target ran on the same database (``VIEWS_STAGE=5_1_grt``), with
+parasitics estimated from placement and without the GDS, which only the
+routed run gives. The abstract cut to the L passed its check, and the check
+reported the uncut abstract, a missing pin and a pin moved into the notch.
+Both timing models, both netlists, the SPEF files and the constraints were
+written, the models in about 80 s each.
