@@ -91,6 +91,26 @@ Runs
      - 0 with the soft blockage; not converged without it
      - not run
      - 57.9% of the L
+   * - frozen RTL, placement to global route (Global route and the strip
+       above the south banks, routed run)
+     - 262ef59
+     - global route
+     - 0.0 (SS, propagated)
+     - 0
+     - met (+13.6 ps at FF)
+     - 0 after 16 extra iterations
+     - not run
+     - 59.9% of the L (55.2% placed)
+   * - frozen RTL, detailed route (Detailed route of the frozen design,
+       first attempt)
+     - 262ef59
+     - detailed route, second iteration when the session ended
+     - not read
+     - not read
+     - not read
+     - 0
+     - 49,111 router violations after the first iteration
+     - 59.9% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -11,9 +11,10 @@ checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
 ![layout after global route, cells coloured by unit, the strip above the south banks kept free](runs/global-route.png)
 
-The block is **not signed off**. The routed run and the full signoff run are
-recorded in `runs/`; every check that does not pass yet is listed with its
-figure in `signoff/pending`.
+The block is **not signed off**. It has been placed, given a clock tree and
+globally routed without overflow, but detailed routing has not finished, so
+there is no GDS and the full signoff run has not been made. Every check that
+does not pass yet is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,7 +31,7 @@ figure in `signoff/pending`.
 | hold at FF | met | met after global route (worst +13.6 ps, flow estimate) | 262ef59, routed run |
 | mutants caught | 85% general, 70% control | 93.3%, 90% | 4af059e, bench record |
 | coverage | 90% lines and branches | 100%, 100% | 4af059e, bench record |
-| static IR drop, DRC, LVS, power | met | see `runs/signoff.rst` | |
+| static IR drop, DRC, LVS, power | met | not run: detailed routing has not finished (49,111 router violations after its first iteration) | 262ef59, detailed route record |
 
 ## Status
 
@@ -51,6 +52,13 @@ Closed:
   share, pin sides, bank orientation and rename pin order, no 64x256
   reference, the abstract cut to the L, and a clock skew and insertion delay
   report, each seen to fail on a bad input
+
+Open:
+- detailed routing, which left 49,111 violations after its first iteration
+  (runs/detailed-route.rst), then fill, GDS, the full signoff run and its
+  record in `runs/signoff.csv`
+- the views from the routed database; they build from the database after
+  global route, without the GDS and with estimated parasitics
 
 Open items with their figures are listed in `signoff/pending`. The records
 of the runs, and the table of them, are in `runs/`.
