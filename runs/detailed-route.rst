@@ -42,11 +42,40 @@ buffers. They sit among the registers that they delay, which are the densest
 parts of the die. The placed design covers 55.2% of the L's core, and 59.9%
 after the clock tree and repair.
 
+Global route with tighter M2 and M3
+-----------------------------------
+
+To test that diagnosis, the global route alone was run again on the same
+clock-tree database, with adjustments of 0.5 on M2 and 0.4 on M3 and the
+platform's 0.25 above. M2 then keeps 274,000 of its 575,000 tracks and M3
+463,000 of 814,000. The overflow did not clear:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - global route, same placement
+     - overflow after 5 extra iterations
+     - after 10
+   * - 0.25 on every layer (the routed run)
+     - 99 tracks in 82 cells
+     - 23 tracks in 22 cells
+   * - 0.5 on M2, 0.4 on M3
+     - 2,240 tracks in 1,574 cells
+     - 1,052 tracks in 839 cells
+
+The overflow of the second run lies in the dependency matrix, at x from 40 to
+80 um and y below 80 um, where placement is densest. The run was stopped after
+12 extra iterations. The placement there needs more M2 and M3 than the
+detailed router can give, and the stock adjustment of 0.25 hides it from the
+global router.
+
 Next run
 --------
 
-The next attempt is judged at global route before the router starts. It
-raises the global route's adjustment to 0.5 on M2 and 0.4 on M3, so that
-more of the demand moves to M4 and above, and the hold margin of the
-repairs is reviewed against the hold slack that signoff reports at FF on
-the routed design.
+Demand must fall where the matrix lies, rather than be moved between layers.
+The next attempt lowers the placement density over the matrix and cuts the
+hold buffers, whose 15 ps repair margin is to be checked against the hold
+slack that signoff reports at FF. It is judged at global route, with the
+tighter M2 and M3 adjustments in the global route only, before the detailed
+router starts.
