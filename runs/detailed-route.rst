@@ -47,8 +47,8 @@ Global route with tighter M2 and M3
 
 To test that diagnosis, the global route alone was run again on the same
 clock-tree database, with adjustments of 0.5 on M2 and 0.4 on M3 and the
-platform's 0.25 above. M2 then keeps 274,000 of its 575,000 tracks and M3
-463,000 of 814,000. The overflow did not clear:
+platform's 0.25 above. M2 then keeps 273,736 of its 574,785 units of routing
+resource and M3 463,249 of 814,001. The overflow did not clear:
 
 .. list-table::
    :header-rows: 1

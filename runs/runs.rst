@@ -111,6 +111,16 @@ Runs
      - 0
      - 49,111 router violations after the first iteration
      - 59.9% of the L
+   * - global route with 0.5 on M2 and 0.4 on M3 (Detailed route of the
+       frozen design, first attempt)
+     - 262ef59, clock-tree database
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 1,052 tracks after 10 extra iterations, in the matrix
+     - not run
+     - 59.9% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation
