@@ -27,7 +27,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 # stage inputs
 RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-PLACE_SCRIPTS := $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl place_repair_pre.tcl place_repair_post.tcl)
+PLACE_SCRIPTS := flow/place.mk $(addprefix flow/scripts/,scan_swap.tcl scan_stitch.tcl place_repair_pre.tcl place_repair_post.tcl)
 REPORT_SCRIPTS := flow/scripts/report_place.tcl
 CHECK_SCRIPTS := flow/scripts/check_placed.tcl
 SYNTH_SCRIPTS := flow/scripts/synth_keep.tcl

@@ -35,18 +35,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep.tcl
 # floorplan, macros, pins and grid
 include $(FLOW_DIR)/floorplan.mk
 
-# placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_pre.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair_post.tcl
-export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export TNS_END_PERCENT = 100
-export SKIP_REPORT_METRICS = 1
-
-# clock tree, routing and finishing
+# placement, clock tree, routing and finishing
+include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/finish.mk

@@ -12,4 +12,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 
 # timing repair after the tree and after global routing
-export HOLD_SLACK_MARGIN = 15
+# A 15 ps margin left 6,324 hold buffers among the densest registers, with
+# hold still 13.6 ps clear at FF after global route. 5 ps on top of the 8 ps
+# hold uncertainty covers the step from estimated to extracted wires, and the
+# routed design's last misses are repaired there.
+export HOLD_SLACK_MARGIN = 5
