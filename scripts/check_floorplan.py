@@ -163,7 +163,9 @@ def check_outline(results, block, outline):
 
 
 def check_utilization(results, block, outline, settings):
-    area = sum(float(inst.getMaster().getWidth()) * inst.getMaster().getHeight() for inst in block.getInsts())
+    # filler cells of the routed design take up space but are not logic
+    area = sum(float(inst.getMaster().getWidth()) * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not inst.getMaster().isFiller())
     utilization = 100.0 * area / outline.core_area()
     target = float(settings["UTILIZATION_TARGET"])
     tolerance = float(settings["UTILIZATION_TOLERANCE"])
@@ -366,8 +368,12 @@ def wire_layers(net):
         if kind == odb.dbWireDecoder.END_DECODE:
             break
         if kind in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                    odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.SEGMENT):
+                    odb.dbWireDecoder.VWIRE):
             layers.add(decoder.getLayer().getName())
+        elif kind == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer().getName())
+        elif kind == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
     return layers
 
 
