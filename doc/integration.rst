@@ -2,7 +2,7 @@ Pheasant-BRU integration notes
 ==============================
 
 ``pheasant_bru`` is the branch resolution unit of one core, delivered as a
-flat hard block on the ASAP7 kit. It is closed at 800 MHz at the SS corner
+flat hard block on the ASAP7 kit. It is designed for 800 MHz at the SS corner
 (0.63 V, 100 C), holds eight fakeram7_128x64 checkpoint banks, and has an
 L-shaped outline whose notch at the northeast takes the rename unit's map
 table. Its ports and cycle timing are specified in "Pheasant-BRU interface",
@@ -15,6 +15,11 @@ Views
 ``make views`` writes the views from the routed database into
 ``build/pheasant_bru/views/``, each with its log in ``logs/``, and lists their
 checksums in ``SHA256SUMS``. A view that cannot be written stops the target.
+
+The block is not signed off. Its detailed route stops after the router's
+first pass and leaves shorts and spacing violations over the dependency
+matrix, so the GDS, the SPEF and the timing models of the current build
+describe that unfinished layout. The README lists what is open.
 
 .. list-table::
    :header-rows: 1

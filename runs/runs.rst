@@ -121,6 +121,58 @@ Runs
      - 1,052 tracks after 10 extra iterations, in the matrix
      - not run
      - 59.9% of the L
+   * - padded placement, 5 ps hold margin, 0.5 / 0.4 on M2 / M3 in the
+       global route (Placement padding, hold margin and the second detailed
+       route)
+     - c2e99db, flow with 0.5 / 0.4
+     - global route, stopped
+     - +1.2 (SS, after the tree)
+     - 0
+     - met (+5.0 ps at FF)
+     - 779 tracks after 20 extra iterations
+     - not run
+     - 58.8% of the L
+   * - same, 0.4 / 0.3 on M2 / M3 (same record)
+     - c2e99db, flow with 0.4 / 0.3
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 25 tracks after 45 extra iterations
+     - not run
+     - 58.8% of the L
+   * - matrix registers as a fixed array, placement and global route only
+       (same record)
+     - work tree after acb897c
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 138,708 tracks after 10 extra iterations
+     - not run
+     - not read
+   * - padded placement, 5 ps hold margin, 0.25 on every layer (same
+       record)
+     - c2e99db
+     - global route
+     - 0.0 (SS, propagated)
+     - 0
+     - met (+4.9 ps at FF)
+     - 0 after 11 extra iterations
+     - not run
+     - 58.9% of the L (55.4% placed)
+   * - padded placement to GDS, router stopped after its first pass, full
+       signoff run (Placement padding, hold margin and the second detailed
+       route)
+     - 523b140
+     - GDS and full signoff run
+     - -58.9 (SS, ``func``, extracted)
+     - -415.7
+     - -6.9 ps at FF
+     - 0
+     - 44,962 router violations; 1,427 deck violations beyond the stock
+       markers; 1,623 shorts in LVS
+     - 59.4% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

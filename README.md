@@ -9,29 +9,39 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![layout after global route, cells coloured by unit, the strip above the south banks kept free](runs/global-route.png)
+![routed layout, M2 to M7 (blue, red, green, orange, cyan, magenta), after the router's first pass](runs/detailed-route.png)
 
-The block is **not signed off**. It has been placed, given a clock tree and
-globally routed without overflow, but detailed routing has not finished, so
-there is no GDS and the full signoff run has not been made. Every check that
-does not pass yet is listed with its figure in `signoff/pending`.
+The block is **not signed off**. It runs from RTL to GDS with `make final`,
+and the full `signoff run` has been made on that layout and recorded in
+`runs/signoff.csv`, with the verdict SIGNOFF OPEN: every failing check is
+listed with its figure in `signoff/pending`. The detailed router stops after
+its first pass, which leaves 44,962 violations over the dependency matrix,
+and the shorts, spacing and timing misses below come from that unfinished
+route.
 
 ## Targets and results
 
+Figures marked "signoff" come from the full signoff run on the layout of
+commit 523b140 (flow to GDS at eight threads), the others from the runs named.
+
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| kill latency | at most 6 cycles | 5 | 4af059e, bench `workload` |
-| restore latency | at most 7 cycles | 5 | 4af059e, bench `workload` |
-| reports per 1000 cycles | 8,000 | 8,000 | 4af059e, bench `workload` |
-| checkpoints per 1000 cycles | 1,000 | 1,000 | 4af059e, bench `workload` |
-| size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,499 cells at synthesis, `NUM_TAGS` = 80 | 5ca21a6, RTL freeze |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement (die 154.008 x 153.900 um) | 262ef59, RTL freeze |
-| SLVT share | at most 28% | 4.9% of 54,121 cells after global route | 262ef59, routed run |
-| setup at SS, `func` | met, with OCV | met after global route (WNS 0.0 ps, flow estimate) | 262ef59, routed run |
-| hold at FF | met | met after global route (worst +13.6 ps, flow estimate) | 262ef59, routed run |
-| mutants caught | 85% general, 70% control | 93.3%, 90% | 4af059e, bench record |
-| coverage | 90% lines and branches | 100%, 100% | 4af059e, bench record |
-| static IR drop, DRC, LVS, power | met | not run: detailed routing has not finished (49,111 router violations after its first iteration) | 262ef59, detailed route record |
+| kill latency | at most 6 cycles | 5 | signoff, bench `workload` |
+| restore latency | at most 7 cycles | 5 | signoff, bench `workload` |
+| reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
+| checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
+| size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
+| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 55.4% placed and 59.4% routed now | 262ef59 (freeze), 523b140 (own check) |
+| SLVT share | at most 28% | 5.2% of 51,647 cells | 523b140, own check on the routed netlist |
+| setup at SS with OCV | met in both modes | `func` -58.9 ps (TNS -415.7 ps, 21 endpoints), `shift` +488.7 ps | signoff |
+| hold at FF | met | -6.9 ps in `func` and `shift` (TNS -56.1 ps, 22 endpoints); +13.6 ps at SS | signoff |
+| static IR drop | at most 2.5% per rail | 1.33% (9.3 mV), banks at 3 mW each | signoff |
+| power | not specified | 70.5 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
+| DRC | clean | 1,427 deck violations beyond a stock block's markers | signoff |
+| LVS | clean | 1,623 shorts | signoff |
+| router violations | none | 44,962 after the first pass | 523b140, runs/routability.rst |
+| mutants caught | 85% general, 70% control | 93.3%, 90% | signoff |
+| coverage | 90% lines and branches | 100%, 100% | signoff |
 
 ## Status
 
@@ -40,25 +50,30 @@ Closed:
   implementation plan"), the review table ("Pheasant-BRU design review") with
   a second review's findings R15 to R18, and the integration notes
   ("Pheasant-BRU integration notes")
-- reference model, RTL and testbench; twelve bench runs pass, including a
-  rename-to-queue scoreboard in every run, and the mutant and coverage bars
-  are met
+- reference model, RTL and testbench; twelve bench runs pass on the RTL and
+  on the synthesized and routed netlists, including a rename-to-queue
+  scoreboard in every run, and the mutant and coverage bars are met
 - RTL freeze at 5ca21a6 (see the plan, section RTL freeze)
 - floorplan (the L itself, six vertices), banks, pins, rename pin order, power
-  grid, scan swap and sixteen chains, placement, clock tree and a global route
-  without overflow
-- the project's own checks: scan shift through all sixteen chains, the
-  four-state reset simulation (review finding R8), utilization of the L, SLVT
-  share, pin sides, bank orientation and rename pin order, no 64x256
+  grid, scan swap and sixteen chains, placement, clock tree, a global route
+  without overflow, and the checks of signoff that do not depend on a clean
+  route (equivalence, structure, crossings, placement, macros, grid, power,
+  IR drop, corners, parasitics); the antenna check does not apply, since the
+  kit has no antenna rules
+- the project's own checks, run on the routed design by `make signoff` and
+  each seen to fail on a bad input: scan shift through all sixteen chains,
+  the four-state reset simulation (review finding R8), utilization of the L,
+  SLVT share, pin sides, bank orientation and rename pin order, no 64x256
   reference, the abstract cut to the L, and a clock skew and insertion delay
-  report, each seen to fail on a bad input
+  report
+- the hand-off views, built from the routed database by `make views`
 
 Open:
-- detailed routing, which left 49,111 violations after its first iteration
-  (runs/detailed-route.rst), then fill, GDS, the full signoff run and its
-  record in `runs/signoff.csv`
-- the views from the routed database; they build from the database after
-  global route, without the GDS and with estimated parasitics
+- detailed routing: the dependency matrix does not route in the router's
+  first pass at this die size, and a second pass takes longer than the rest
+  of the flow. A die 16% larger routed globally with tighter M2 and M3 but
+  missed setup by 71.7 ps (runs/routability.rst). Until the route is clean,
+  DRC, LVS, slack, clock slew and signal slew stay open in `signoff/pending`.
 
 Open items with their figures are listed in `signoff/pending`. The records
 of the runs, and the table of them, are in `runs/`.
@@ -77,7 +92,7 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make bench` | `signoff run` on the bench, mutants and coverage |
 | `make place` | setup, synthesis, floorplan and placement |
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
-| `make final` | route, fill and GDS |
+| `make final` | detailed route (first pass), fill and GDS |
 | `make signoff` | the flow to GDS, the full `signoff run`, the project's own checks of the routed design and the views |
 | `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC, rename pin order) |
 | `make setup` | deletes the withdrawn fakeram7_64x256 views from the installed platform |
