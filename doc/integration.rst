@@ -9,17 +9,20 @@ table. Its ports and cycle timing are specified in "Pheasant-BRU interface",
 and its floorplan, clocks and budgets in "Pheasant-BRU implementation plan".
 Widths and pin counts here are for ``NUM_TAGS`` = 80.
 
+The block is not signed off. The measured figures in this document come from
+the signoff run on the layout of commit 523b140, and from the project's own
+reports on the database of that run. The detailed route of that layout
+stopped after the router's first pass and left shorts and spacing violations
+over the dependency matrix, so its timing, power and drop figures describe an
+unfinished layout. The README lists what is open.
+
 Views
 -----
 
 ``make views`` writes the views from the routed database into
 ``build/pheasant_bru/views/``, each with its log in ``logs/``, and lists their
-checksums in ``SHA256SUMS``. A view that cannot be written stops the target.
-
-The block is not signed off. Its detailed route stops after the router's
-first pass and leaves shorts and spacing violations over the dependency
-matrix, so the GDS, the SPEF and the timing models of the current build
-describe that unfinished layout. The README lists what is open.
+checksums in ``SHA256SUMS``. A view that cannot be written, or that fails a
+check below, stops the target.
 
 .. list-table::
    :header-rows: 1
@@ -42,37 +45,52 @@ describe that unfinished layout. The README lists what is open.
      - timing model, library ``pheasant_bru_fast``, cell ``pheasant_bru``
    * - ``pheasant_bru.v``
      - none
-     - netlist without physical-only cells (taps, fill, decaps), for timing
-       and simulation
+     - netlist without physical-only cells (taps, fill, decaps) and without
+       supply pins, for timing and simulation
    * - ``pheasant_bru_physical.v``
      - none
      - netlist of every instance with its ``VDD`` and ``VSS`` connections, for
        LVS
    * - ``pheasant_bru_slow.spef``, ``pheasant_bru_fast.spef``
-     - slow, fast
+     - SS, FF
      - parasitics extracted from the routed layout
+   * - ``pheasant_bru_func_slow.sdc``, ``pheasant_bru_func_fast.sdc``
+     - SS, FF, ``func``
+     - constraints of ``func`` as signoff times them
+   * - ``pheasant_bru_shift_slow.sdc``, ``pheasant_bru_shift_fast.sdc``
+     - SS, FF, ``shift``
+     - constraints of ``shift`` as signoff times them
    * - ``pheasant_bru.sdc``
      - ``func`` and ``shift``
-     - the block's constraints, as the flow and sign-off read them
-   * - ``pheasant_bru_func.sdc``
-     - ``func``
-     - the same constraints resolved by the timer on the routed block
+     - the block's constraints, as the flow and signoff read them
    * - ``rename_pin_order.csv``
      - none
      - place of every rename pin on the notch edges
+   * - ``gen_rename_pin_order.py``
+     - none
+     - generator of ``rename_pin_order.csv``
 
 Each timing model is written in a session of its own, with only that
 corner's libraries loaded and that corner's SPEF read, so that the fast model
-never takes the slow clock-to-output. The models are written from the
-``func`` constraints without the driving cell on the inputs, because the
-timer would otherwise add the clock port's driver to every arc. They carry
-setup and hold arcs on the inputs, clock-to-output tables over load on the
-outputs, and the clock insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``core_clk`` and ``reg_clk``. The on-chip
-variation derates of the constraints are included. ``scan_en`` and
-``test_mode`` are held at 0 in ``func``, so they have no arcs. The reset pins
-have setup arcs only, because they are asynchronous and pass a synchronizer
-inside. The model's area is the sum of the cells, not the L.
+never takes the slow clock-to-output. The models are written in ``func``, and
+the library's ``comment`` attribute states the mode, the corner and the
+constraints. The constraints are read without a driving cell on the inputs,
+because the timer would otherwise add the clock port's driver to every arc.
+The models carry setup and hold arcs on the inputs, clock-to-output tables
+over load on the outputs, and the clock insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and
+``reg_clk``. The on-chip variation derates of the constraints are included.
+``scan_en`` and ``test_mode`` are held at 0 in ``func``, so they have no arcs.
+The reset pins have setup arcs only, because they are asynchronous and pass a
+synchronizer inside. The model's area is the sum of the cells, not the L.
+
+The abstract is checked against the routed database: a pin for every port
+and supply, no pin or obstruction in the notch, M1 to M7 closed over the L,
+and every feed point of the drop analysis on a supply pin of its net. The
+netlists, the abstract with the kit's LEF files, the GDS and both timing
+models are checked for any reference to the withdrawn fakeram7_64x256 macro.
+``make views`` also runs both checks once on bad copies of the views, each of
+which must fail.
 
 Outline and notch
 -----------------
@@ -102,8 +120,7 @@ bounding box. Every layer that the block uses (M1 to M7 and the threshold
 voltage implants) is obstructed over the whole L and nowhere else. The notch
 is free on every layer, and M8 and M9 are free over the whole block. Pins lie
 on the L's edges, the rename pins on the two notch edges, and none lies in the
-notch. ``make views`` checks this on the written abstract, together with a pin
-for every port.
+notch.
 
 The kit's technology LEF has no OVERLAP layer, so nothing in the abstract
 tells a tool that part of the bounding box is not block. The parent must
@@ -170,8 +187,9 @@ Pins
 Pins alternate between the two layers of their edge. The L's north edge
 carries no pins.
 
-The rename pin order file is generated with the pin placement and lists
-every rename pin in four columns:
+The rename pin order file is written by ``gen_rename_pin_order.py`` with
+``--num-tags 80``, and ``make views`` stops if the committed file differs from
+what the generator writes. It lists every rename pin in four columns:
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +202,10 @@ every rename pin in four columns:
    * - ``edge``
      - ``notch_west`` or ``notch_south``
    * - ``index``
-     - position along the edge, from 0; on ``notch_west`` index 0 is the north
-       end and the index grows toward the inner corner, on ``notch_south``
-       index 0 is at the inner corner and the index grows toward the east
+     - position along the edge, from 0. On ``notch_west`` index 0 is the
+       north end and the index grows toward the inner corner. On
+       ``notch_south`` index 0 is at the inner corner and the index grows
+       toward the east.
    * - ``layer``
      - M4 or M6 on ``notch_west``, M5 or M7 on ``notch_south``
 
@@ -194,74 +213,122 @@ Each architectural register's eight snapshot bits (``rn_snap_map``) stand
 beside its eight restore bits (``rn_restore_map``), so that the map table's
 write and read wires of one register run side by side.
 
-Supplies
---------
-
-``VDD`` and ``VSS`` are the M7 straps of the block's grid, 0.288 um wide and
-running north to south, fourteen of each net at a pitch of 10.8 um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 46
-
-   * - net
-     - strap centres (x, um)
-     - extent (y, um)
-   * - ``VDD``
-     - 8.880 + 10.8 k, k = 0 to 13
-     - 1.071 to 152.829 west of the notch, to 92.172 below it
-   * - ``VSS``
-     - 3.480 + 10.8 k, k = 0 to 13
-     - as for ``VDD``
-
-The parent feeds the straps from its own M8 straps, running east to west at
-10.8 um for each net, ``VDD`` at y = 8.880 + 10.8 k and ``VSS`` at y = 3.480 +
-10.8 k, with a V7 via at every crossing with a strap of the same net. The
-block's static drop analysis takes exactly those crossings as its sources. A
-sparser feed invalidates the block's drop figure, which must then be
-computed again.
-
-The specification's limit of 2.5% static drop per rail applies to the sum of
-the levels. The block's own drop, with each active bank counted at 3 mW, is
-given in the record of the routed run in runs/. The parent's drop at the
-feed points must stay within the rest.
-
 Clocks
 ------
 
+Both clocks enter at their own pin and are asynchronous to each other. Each
+pin drives one root buffer beside the pin (``core_clk_root15622`` and
+``reg_clk_root15623`` in the routed netlist), and the trees are built and
+propagated inside the block.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 22 25 25
+   :widths: 14 16 16 16 38
 
    * - clock
-     - period
+     - pin
+     - ``func``
+     - ``shift``
      - sinks
-     - insertion delay at SS
-     - insertion delay at FF
    * - ``core_clk``
+     - south, middle
      - 1.25 ns
-     - flip-flops and the eight banks
-     - see runs/
-     - see runs/
-   * - ``reg_clk``
      - 10 ns
-     - register port flip-flops
-     - see runs/
-     - see runs/
+     - 11,702 flip-flops and the eight banks
+   * - ``reg_clk``
+     - east
+     - 10 ns
+     - 10 ns
+     - 51 flip-flops of the register port
 
-The insertion delays are those of the routed run from which the views were
-written, as its record in runs/ gives them without derates. The models carry
-the insertion delay of their corner, with the constraints' on-chip variation
-derates, as their clock tree path arcs. Each clock pin drives one root buffer
-beside the pin. The two clocks are asynchronous. Every crossing between them
-passes a synchronizer or held data inside the block and is bounded to 1.25 ns
-with the clock latency ignored, without a hold check. In ``shift`` both clocks
-run at 10 ns.
+The uncertainty is 38 ps for setup and 8 ps for hold. Every crossing between
+the clocks passes a synchronizer or held data inside the block and is bounded
+to 1.25 ns with the clock latency ignored, without a hold check.
 
-The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. The parent's tree must therefore reach its
-own registers on these interfaces at the block's insertion delay after the
-block's clock pin, or the difference comes out of the budget.
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The parent's tree must therefore reach its own
+registers on these interfaces at the block's mean arrival after the block's
+clock pin, or the difference comes out of the budget. The block's registers
+that connect to ports arrive within the skew below of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 24 32
+
+   * - clock
+     - corner
+     - mean arrival
+     - port registers
+     - skew of the port registers
+   * - ``core_clk``
+     - SS
+     - 398.8 ps
+     - 3,636
+     - 57.6 ps (earliest 341.2 ps)
+   * - ``core_clk``
+     - FF
+     - 234.3 ps
+     - 3,636
+     - 34.7 ps (earliest 199.7 ps)
+   * - ``reg_clk``
+     - SS
+     - 104.3 ps
+     - 46
+     - 0.7 ps
+   * - ``reg_clk``
+     - FF
+     - 57.6 ps
+     - 46
+     - 0.7 ps
+
+These are the clock figures of the signoff run on the layout of commit
+523b140, in ``func`` with on-chip variation, on that unfinished route. The
+skew is the largest difference between a port register's arrival and the
+mean. The timing models carry the insertion delay of their corner as their
+clock tree path arcs.
+
+Resets
+------
+
+Each domain has its own reset pin, active low and asynchronous at the pin.
+Each pin passes a two-flop synchronizer in its own domain, and every
+flip-flop behind it is reset synchronously, so the clock of a domain must run
+while its reset is asserted. The sequence of each domain is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - step
+     - core domain
+     - register port domain
+   * - pin low
+     - ``core_rst_n`` for at least one ``core_clk`` cycle
+     - ``reg_rst_n`` for at least two ``reg_clk`` cycles
+   * - synchronizer
+     - ``u_core_rst_sync`` in ``core_clk``
+     - ``u_reg_rst_sync`` in ``reg_clk``, and its output again through
+       ``u_handshake_rst_sync`` in ``core_clk`` for the core side of the
+       handshake
+   * - in reset
+     - from the second ``core_clk`` edge after the pin falls until the
+       second edge after it rises
+     - from the second ``reg_clk`` edge after the pin falls until the second
+       edge after it rises, and the core side of the handshake two or three
+       core cycles later at both ends
+   * - outputs
+     - reset values one edge after the domain enters reset
+     - ``csr_ack`` low and ``csr_rdata`` zero one edge after the domain
+       enters reset
+   * - first transfer
+     - in the first cycle after the reset, with the first tag offer in the
+       second
+     - in the first ``reg_clk`` cycle after the reset
+
+The domains can be reset alone and in any order. A core reset leaves the
+checkpoint banks and the register port untouched, and a register port reset
+leaves the core registers and counters untouched. What an access does when it
+meets a reset is given in "Pheasant-BRU interface", section Resets.
 
 Port budgets
 ------------
@@ -311,30 +378,244 @@ state them. Every minimum delay is 0.
      - 1,250 ps to the first synchronizer stage
 
 The share left inside is the period less the outside delay and the 38 ps of
-setup uncertainty.
+setup uncertainty. In ``shift`` the functional ports keep the same absolute
+delays at the 10 ns period.
+
+The block was signed off with every input driven by a BUFx2_ASAP7_75t_R
+(output pin ``Y``) and a load of 4 fF on every port. A stronger driver or a
+smaller load only helps. A longer wire on the parent's side counts against
+the outside delay. ``scan_in[5]`` and ``scan_in[8]`` meet logic without an
+input buffer, so their pins see that logic's input capacitance directly.
 
 Constraints
 -----------
 
 ``pheasant_bru.sdc`` serves both modes, chosen by the Tcl or environment
-variable ``MODE`` (``func`` or ``shift``). Once the clock tree is built it is
-read with ``::clock_tree_built`` set to 1, and it then references each port
-delay to the register nearest the mean clock arrival, through the
-``at_mean_arrival`` procedure of the installed sign-off tool. With
-``PORT_DRIVER`` set to ``none`` it leaves out the driving cell, as the timing
-models were written.
+variable ``MODE`` (``func`` or ``shift``). Signoff reads it with
+``::clock_tree_built`` set to 1, which propagates the clocks and references
+each port delay to the register nearest the mean clock arrival, through the
+``at_mean_arrival`` procedure of the installed signoff tool. The modes are set
+by case analysis.
 
-``pheasant_bru_func.sdc`` is that file read in ``func`` on the routed block
-with both corners loaded and written out by the timer. Every object and
-reference pin in it is resolved, and it needs neither variables nor the
-sign-off tool. It serves timing of the block alone with its netlist and SPEF.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 1.25 ns, ``reg_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns
+
+The mode files ``pheasant_bru_func_slow.sdc`` and the three others are that
+file read in one mode on the routed block, each in a session of one corner
+with that corner's SPEF, and written out by the timer. They hold the same
+commands as signoff's constraints of that mode and corner, with times in ps
+and capacitance in fF, the units of the kit's libraries. The reference
+register of the port delays can differ by corner, which is why each corner
+has its own file. Every object in them is resolved, and they need neither
+variables nor the signoff tool.
+
+The kit's clock gate views disable the clock arc of a gate that
+``test_mode`` holds open. Signoff mends this in its copy of the libraries,
+and the views' sessions read the libraries the same way, so the ``shift``
+files see the whole clock tree. A timer that reads the kit's libraries
+unmended must mend them too before timing ``shift``.
 
 The parent's own constraints need the two clocks with the periods above,
 asynchronous to each other, ``scan_en`` and ``test_mode`` held at 0 at the
 block's pins in ``func``, and the port budgets above on the parent's side of
 each interface. The models hold ``func`` only. Shift timing through the
-block's chains, with both clocks at 10 ns and ``scan_en`` and ``test_mode``
-at 1, needs the netlist and SPEF.
+block's chains needs the netlist, the SPEF and the ``shift`` files.
+
+Test
+----
+
+The block has full scan with sixteen chains, stitched by location after
+placement. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the
+``reg_clk`` flip-flops. The checkpoint banks are on no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - clock
+     - flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 7
+     - ``core_clk``
+     - 781
+     - inverted
+   * - 1 to 6, 8 to 14
+     - ``core_clk``
+     - 780
+     - as shifted in
+   * - 15
+     - ``reg_clk``
+     - 51
+     - inverted
+
+The scan flip-flops (SDFH) hold the inverse of their scan input, so a chain
+of odd length inverts. The lengths are those of the chain file of the routed
+design, ``scan_chains.txt``, which lists every flip-flop by chain and
+position. A shift takes 781 ``core_clk`` cycles for the longest chain.
+
+``test_mode`` forces every clock gate open, and ``scan_en`` selects the scan
+input of every flip-flop. In ``shift`` both are 1 and both clocks run at
+10 ns. In functional operation both must be held at 0. They are timed against
+``core_clk`` with 40% of the period outside the block. Signoff times only
+``func`` and ``shift``. A capture at the functional period, with ``scan_en``
+low while ``test_mode`` is high, is timed only in the flow's merged view and
+is not signed off.
+
+Critical paths
+--------------
+
+"Pheasant-BRU implementation plan" names three critical paths. The snapshot
+read carries the wire from eight banks around the inner corner to the notch
+edges, the compare and select against the recovery in progress is a
+single-cycle loop, and the kill mask fans out to the matrix and to ten
+130-bit queue ports along the west edge. Their worst slack at SS in ``func``
+is given below, from ``make report-critical-paths`` on the database, constraints
+and SPEF of the signoff run on the layout of commit 523b140. That layout is
+not signed off, since its detailed route stopped after the first pass, and
+the negative slacks come from that unfinished route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 12 14
+
+   * - path
+     - from, to
+     - slack at SS
+     - SLVT cells
+   * - snapshot read
+     - the eight banks to the restore registers
+     - +862.9 ps
+     - 0% of 102
+   * - snapshot to the rename port
+     - restore registers to ``rn_restore_map``
+     - +532.9 ps
+     - 0% of 300
+   * - recovery compare and select
+     - candidate and recovery ROB positions to the recovery registers
+     - +417.4 ps
+     - 3.3% of 306
+   * - kill mask to the queue ports
+     - recovery select and matrix columns to the ten queue ports
+     - -58.9 ps
+     - 28.8% of 677
+   * - kill mask to the matrix
+     - recovery select and matrix columns to the kill vector
+     - +303.8 ps
+     - 31.6% of 791
+
+The SLVT share is counted over the cells of the worst path to each of the
+100 worst endpoints of a row (80 for the kill vector). Over all rows it is
+18.2% of 1,828 cells, against 5.2% of the whole routed netlist and the limit
+of 28%. The worst path of the block is the kill mask's, into the clear gate
+of queue 6. Toward the queue ports, queues 0 to 6 miss by 6.0 to 58.9 ps and
+queues 7 to 9 meet with 1.7 to 12.6 ps. The same slacks stand in signoff's
+own timing report of that run. The snapshot read rests on the banks' typical view and is therefore an
+estimate.
+
+Supplies and drop
+-----------------
+
+``VDD`` and ``VSS`` are the M7 straps of the block's grid, 0.288 um wide and
+running north to south, fourteen of each net at a pitch of 10.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - net
+     - strap centres (x, um)
+     - extent (y, um)
+   * - ``VDD``
+     - 8.880 + 10.8 k, k = 0 to 13
+     - 1.071 to 152.829 west of the notch, to 92.172 below it
+   * - ``VSS``
+     - 3.480 + 10.8 k, k = 0 to 13
+     - as for ``VDD``
+
+The parent feeds the straps from its own M8 straps, running east to west at
+10.8 um for each net, ``VDD`` at y = 8.880 + 10.8 k and ``VSS`` at y = 3.480 +
+10.8 k, with a V7 via at every crossing with a strap of the same net. Those
+crossings, 166 for ``VDD`` and 171 for ``VSS``, are the ideal sources of the
+block's static drop analysis. A sparser feed invalidates the block's drop
+figure, which must then be computed again.
+
+The specification limits the static drop to 2.5% of the supply on each rail,
+for the block and the parent together. The block's own drop, with each
+active bank counted at 3 mW, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - rail
+     - drop
+     - share left to the parent
+     - worst place
+   * - ``VDD``
+     - 1.20% (8.41 mV)
+     - 1.30%
+     - bank 0 (74.456, 141.984)
+   * - ``VSS``
+     - 1.33% (9.33 mV)
+     - 1.17%
+     - bank 7 (144.536, 42.240)
+
+These figures come from the signoff run on the layout of commit 523b140, on
+its unfinished route, with the power of the workload below. The parent's drop
+at the feed points must stay within the share left on each rail. Both figures
+are estimates, because the banks' currents rest on their typical view and on
+the 3 mW per active bank.
+
+Power
+-----
+
+The power of the block on the bench workload, from the signoff run on the
+layout of commit 523b140 (unfinished route), is given below. It is computed
+at TT (0.7 V, 25 C) in ``func``, with the activity of the bench's workload
+test from 198 ns to 2,698 ns (2,000 ``core_clk`` cycles). The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - part
+     - power
+     - basis
+   * - clock network
+     - 14.6 mW
+     - cell libraries at TT
+   * - sequential cells
+     - 10.2 mW
+     - cell libraries at TT
+   * - combinational cells
+     - 3.4 mW
+     - cell libraries at TT
+   * - checkpoint banks
+     - 42.3 mW
+     - estimate: 18.3 mW from the banks' typical view and 24.0 mW from the
+       3 mW counted for each of the eight banks
+   * - total
+     - 70.5 mW
+     - estimate, because it includes the banks
+
+Over the window the block takes 176.3 nJ. The cells other than the banks
+take 28.3 mW, which rests on the kit's libraries alone.
 
 Estimates
 ---------
@@ -345,7 +626,7 @@ Estimates
   into the banks are therefore estimates. Every port path of the models starts
   or ends at a flip-flop, so the banks' view enters the models at most through
   the insertion delay, since the banks are sinks of ``core_clk``.
+- The banks' power and the static drop, which rests on it, are estimates.
 - The kit has one set of extraction rules, so the slow and fast SPEF files
   hold the same wires and differ only in name. The corners differ in their
   cell libraries alone. Via resistances are the platform's.
-- The static drop figure counts 3 mW for each active bank.

@@ -13,7 +13,7 @@ CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_ODB)).spef)
 CLOCK_WIRE_LAYER ?= M5
 
 .PHONY: check-scan-shift check-scan-shift-selftest check-reset-x check-reset-x-selftest report-clocks \
-	report-clocks-selftest
+	report-clocks-selftest report-critical-paths report-critical-paths-selftest layout-picture
 
 check-scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
@@ -88,3 +88,54 @@ report-clocks-selftest:
 	! $(call clock_report,SS,SLOW_LIB_FILES,$(PRODUCTS)/placed.odb,$(RESULTS)/3_place.sdc,$(OWN_DIR)/clocks/selftest.log)
 	grep -q '^clock report: FAIL, clock core_clk is not propagated in 3_place.sdc' $(OWN_DIR)/clocks/selftest.log
 	@echo "clock report self-test: the ideal clocks of the placed database were refused"
+
+# slack of the three critical paths of the plan, one corner a session
+CRITICAL_ODB ?= $(RESULTS)/6_final.odb
+CRITICAL_SDC ?= flow/constraints/pheasant_bru.sdc
+CRITICAL_SPEF ?= $(RESULTS)/6_final.spef
+CRITICAL_DIR ?= $(OWN_DIR)/critical_paths
+
+# $(1) corner, $(2) its Liberty list, $(3) database, $(4) log
+define critical_paths
+	CRITICAL_PATHS_CORNER=$(1) CRITICAL_PATHS_ODB=$(3) CRITICAL_PATHS_SDC=$(CRITICAL_SDC) \
+	CRITICAL_PATHS_SPEF=$(CRITICAL_SPEF) \
+	CRITICAL_PATHS_LIBS="$$(sed -n 's/^$(2): *//p' $(CRITICAL_DIR)/settings.txt)" \
+	openroad -threads 4 -no_init -exit scripts/critical_paths.tcl > $(4) 2>&1
+endef
+
+report-critical-paths:
+	mkdir -p $(CRITICAL_DIR)
+	$(ORFS_MAKE) -s print-SLOW_LIB_FILES > $(CRITICAL_DIR)/settings.txt
+	$(call critical_paths,SS,SLOW_LIB_FILES,$(CRITICAL_ODB),$(CRITICAL_DIR)/SS.log) || \
+		{ grep '^critical paths' $(CRITICAL_DIR)/SS.log || tail -n 3 $(CRITICAL_DIR)/SS.log; exit 1; }
+	grep -q '^critical paths: done' $(CRITICAL_DIR)/SS.log
+	@grep '^critical paths: ' $(CRITICAL_DIR)/SS.log
+
+# The restore registers are renamed in a copy of the database, so the
+# snapshot read finds no endpoint and must be refused.
+report-critical-paths-selftest:
+	mkdir -p $(CRITICAL_DIR)
+	$(ORFS_MAKE) -s print-SLOW_LIB_FILES > $(CRITICAL_DIR)/settings.txt
+	echo 'read_db $(CRITICAL_ODB)' > $(CRITICAL_DIR)/rename_restore.tcl
+	echo 'foreach inst [[ord::get_db_block] getInsts] { if {[string match {u_checkpoint.rn_restore_map*} [$$inst getName]]} { $$inst rename "renamed_[$$inst getId]" } }' \
+		>> $(CRITICAL_DIR)/rename_restore.tcl
+	echo 'write_db $(CRITICAL_DIR)/renamed_restore.odb' >> $(CRITICAL_DIR)/rename_restore.tcl
+	openroad -threads 1 -no_init -exit $(CRITICAL_DIR)/rename_restore.tcl > $(CRITICAL_DIR)/rename_restore.log 2>&1
+	! $(call critical_paths,SS,SLOW_LIB_FILES,$(CRITICAL_DIR)/renamed_restore.odb,$(CRITICAL_DIR)/selftest.log)
+	grep -q '^critical paths: FAIL, no instance matches u_checkpoint.*rn_restore_map' $(CRITICAL_DIR)/selftest.log
+	rm -f $(CRITICAL_DIR)/renamed_restore.odb
+	@echo "critical path report self-test: the missing restore registers were refused"
+
+# placement picture: units, banks and ports by interface
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE_PNG ?= $(OWN_DIR)/layout.png
+PICTURE_SIZE ?= 700
+
+layout-picture:
+	mkdir -p $(OWN_DIR) $(dir $(PICTURE_PNG))
+	ODB=$(PICTURE_ODB) OUT=$(OWN_DIR)/placement.txt openroad -threads 1 -no_init -exit scripts/dump_placement.tcl \
+		> $(OWN_DIR)/placement_dump.log 2>&1 || { tail -n 3 $(OWN_DIR)/placement_dump.log; exit 1; }
+	klayout -zz -r scripts/draw_placement.py -rd dump=$(OWN_DIR)/placement.txt -rd png=$(PICTURE_PNG) \
+		-rd size=$(PICTURE_SIZE)
+	@test -s $(PICTURE_PNG)
+	@echo "layout picture: $(PICTURE_PNG) drawn from $(PICTURE_ODB)"

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Hold the abstract LEF of pheasant_bru to the L of its database.
 
-usage: openroad -python -exit scripts/check_abstract.py --odb DB --lef LEF --layers M1 ... M7
+usage: openroad -python -exit scripts/check_abstract.py --odb DB --lef LEF --layers M1 ... M7 [--feeds TOML]
 """
 
 import argparse
 import sys
+import tomllib
 from decimal import Decimal
 
 from openroad import Design, Tech
@@ -165,6 +166,26 @@ def l_outline(block):
     return width, height, inner[0][0], inner[0][1]
 
 
+def feed_points(path, units):
+    """The supply feed points of a signoff configuration, as (net, layer, x, y, text) in database units."""
+    try:
+        with open(path, "rb") as handle:
+            sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    except tomllib.TOMLDecodeError as error:
+        raise CannotRun(f"{path}: {error}")
+    if not sources:
+        raise CannotRun(f"{path} has no [power] sources")
+    points = []
+    for net in sorted(sources):
+        for entry in sources[net]:
+            if len(entry) != 3:
+                raise CannotRun(f"{path}: a source of {net} is not [layer, x, y]: {entry}")
+            layer, x, y = entry
+            text = f"{net} {layer} ({x:g}, {y:g})"
+            points.append((net, layer, int(Decimal(str(x)) * units), int(Decimal(str(y)) * units), text))
+    return points
+
+
 def describe(shape, units):
     layer, x0, y0, x1, y1 = shape
     scale = Decimal(units)
@@ -194,6 +215,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--layers", nargs="+", required=True, help="routing layers the abstract must close over the L")
+    parser.add_argument("--feeds", help="signoff configuration whose [power] sources must lie on the supply pins")
     args = parser.parse_args()
 
     try:
@@ -209,6 +231,11 @@ def main():
         unknown = [layer for layer in args.layers if layer not in routing]
         if unknown:
             raise CannotRun(f"{', '.join(unknown)} is no routing layer of the kit")
+        feeds = feed_points(args.feeds, abstract.units) if args.feeds else []
+        supply_nets = {net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+        strange = sorted({feed[0] for feed in feeds} - supply_nets) + sorted({feed[1] for feed in feeds} - routing)
+        if strange:
+            raise CannotRun(f"the feed points name {', '.join(strange)}, which is no supply net or routing layer")
     except (CannotRun, OSError) as error:
         print(f"FAIL abstract check cannot run: {error}")
         print("abstract check: FAIL")
@@ -275,6 +302,15 @@ def main():
     results.check("pins", empty, "PINs without a shape")
     results.check("pins", wrong_direction, "PINs of the wrong direction or use")
     results.check("pins", sorted(set(abstract.pins) - ports), "PINs that are no port of the design")
+
+    # the parent's vias land on the supply pins at the analysed feed points
+    if feeds:
+        def on_pin(net, layer, x, y):
+            shapes = abstract.pins.get(net, {"shapes": []})["shapes"]
+            return any(shape[0] == layer and shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4] for shape in shapes)
+        results.check("supplies", [text for net, layer, x, y, text in feeds if not on_pin(net, layer, x, y)],
+                      "feed points off their supply pin")
+        print(f"     feeds: {len(feeds)} points on {', '.join(sorted({feed[1] for feed in feeds}))}")
 
     print(f"     counted: {len(abstract.pins)} pins with {len(pin_shapes)} shapes, "
           f"{len(obstructions)} obstruction rectangles on {len({shape[0] for shape in obstructions})} layers")

@@ -94,7 +94,9 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
 | `make final` | detailed route (first pass), fill and GDS |
 | `make signoff` | the flow to GDS, the full `signoff run`, the project's own checks of the routed design and the views |
-| `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC, rename pin order) |
+| `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
+| `make report-critical-paths` | slack at SS of the plan's three critical paths, with their SLVT share (`CRITICAL_ODB`, `CRITICAL_SDC`, `CRITICAL_SPEF`) |
+| `make layout-picture` | a PNG of the placed block (`PICTURE_ODB`, `PICTURE_PNG`): units in colour, banks numbered, ports by interface |
 | `make setup` | deletes the withdrawn fakeram7_64x256 views from the installed platform |
 
 `make ci` checks the committed test cases against the reference model, runs
