@@ -57,7 +57,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth floorplan place cts grt route final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
+.PHONY: all setup synth floorplan place cts grt route eco final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
 
 all: final
 
@@ -106,6 +106,14 @@ grt: cts
 route: grt
 	$(call stage,route,grt,flow/route.mk,$(ORFS) do-5_2_route,$(RESULTS)/5_2_route.odb)
 	@grep 'DRT-0199' $(LOGS)/5_2_route.log | tail -1
+
+# Repair on the extracted routed database, with buffers on the scan inputs,
+# then the changed nets routed again. It writes 5_2_eco.odb, which the final
+# stage does not read yet: its detailed route needs a route without
+# violations to finish in reasonable time.
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	grep -q '^eco done' $(LOGS)/5_2_eco.log
 
 # filler cells, extraction, the final report and the GDS
 final: route

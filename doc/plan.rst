@@ -379,3 +379,41 @@ from eight banks around the inner corner onto the notch edges, so the
 one-cycle read carries that wire on top of the access time. The compare and
 select against the recovery in progress is a single-cycle loop. The kill
 vector fans out to ten 130-bit ports along the west edge.
+
+Clock tree
+----------
+
+``core_clk`` has one tree from a BUFx16f root buffer beside its pin, built
+with sink clustering and LVT buffers (BUFx4 to BUFx12), its wires estimated
+on M5. The banks' clock pins are held off the tree while it is built and then
+each gets a buffer on the branch above its nearest free register. The tree
+is built to these targets, read at SS on the routed and extracted database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - figure
+     - target
+     - reason
+   * - insertion delay to the registers
+     - at most 400 ps
+     - the port budgets count from the mean arrival, and the parent
+       balances its tree to it
+   * - skew among the registers, gated or not
+     - at most 80 ps
+     - it comes off every register-to-register path, and the kill mask's
+       paths to the queue ports have the least margin
+   * - the banks' clock
+     - 50 to 100 ps before the registers around them
+     - hold margin on the bank inputs and more time for the read to the
+       restore register
+   * - clock slew at every register clock pin
+     - at most 60 ps at TT
+     - the specification's limit
+
+A clock gate sits beside the registers it drives. Its own clock arrives
+earlier than theirs by the gate's delay and its subtree, and the enable's
+path must absorb that. The routed database of commit 523b140 read 347 to
+477 ps at the registers (129 ps of skew), so the tree does not yet meet
+these targets.
