@@ -1,5 +1,6 @@
 ROUTE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/scripts/grt_post.tcl
 
 # detailed route

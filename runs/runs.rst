@@ -173,6 +173,37 @@ Runs
      - 44,962 router violations; 1,427 deck violations beyond the stock
        markers; 1,623 shorts in LVS
      - 59.4% of the L
+   * - full detailed route on the padded placement's global route, stopped
+       in its third pass (Dependency matrix: diagnosis, array trials and the
+       full detailed route)
+     - 523b140 flow, router passes not capped
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 44,962 after pass 0, 13,014 after pass 1, 12,623 at 30% of pass 2
+     - 58.9% of the L
+   * - matrix as an array of four-tag groups built from cells, fixed (same
+       record, trial 4)
+     - trial work tree after 7f32e10
+     - global route, stopped
+     - -51.0 (after the tree)
+     - -625
+     - met after the tree
+     - 1,283 tracks at 0.5 / 0.4, 661 at 0.25, after 15 extra iterations
+     - not run
+     - 58.6% of the L after the tree
+   * - padded placement, global route with 0.5 on M2, 0.4 on M3 and 0.1 on
+       M4 to M7 (same record)
+     - work tree after daa4bdc
+     - global route
+     - 0.0 (worst +0.6)
+     - 0
+     - met (+5.0 ps at FF)
+     - 0 after about 11 extra iterations
+     - not run
+     - 58.9% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -1,0 +1,202 @@
+Dependency matrix: diagnosis, array trials and the full detailed route
+======================================================================
+
+The second detailed route stopped after the router's first pass, with 44,962
+violations over the dependency matrix ("Placement padding, hold margin and
+the second detailed route"). This record covers what was measured on that
+layout, four trials of the matrix as a placed array, and the router run
+with its full number of passes. All runs use eight threads.
+
+Diagnosis
+---------
+
+``scripts/diagnose_matrix.py`` was run on the routed database of commit
+523b140 with the router's violation report. It counts as the matrix its
+6,320 registers, the gates of their next-state cones and the gates of the
+column OR trees (21,105 cells, 4,172 um2), and splits the L's rows into bins
+of 10 x 10 um::
+
+    bins of 10 um: 88 mostly matrix at 56.9% cell density, 76 others at 48.2%
+    violations in matrix bins: 29544 of 39891 (74.1%), 336 a bin; M2 10542, M3 8101
+    violations in other bins: 10347 of 39891 (25.9%), 136 a bin; M2 4834, M3 3102
+
+The matrix is denser than the rest of the core, but by less than a fifth,
+while it holds two and a half times the violations per bin. The broadcast
+nets of the matrix explain the difference. Each of the 400 nets below, with
+its buffer tree, reaches every column or every tag of the matrix, and the
+free placement spreads its loads over the whole matrix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - broadcast
+     - nets
+     - buffers
+     - routed length
+     - length a net
+   * - column clocks (after each column's clock gate)
+     - 80
+     - 1,128
+     - 45.3 mm
+     - 566 um
+   * - take selects and their decode
+     - 118
+     - 806
+     - 64.3 mm
+     - 545 um
+   * - take live bits
+     - 80
+     - 605
+     - 48.6 mm
+     - 608 um
+   * - recovery selects
+     - 80
+     - 688
+     - 58.8 mm
+     - 735 um
+
+Together they carry 219 mm of the layout's 742 mm of wire. A net that runs
+straight across the matrix would need about 90 um. Of the 3,657 hold
+buffers, 13 drive matrix registers directly, so hold repair is not the
+matrix's problem.
+
+Matrix as an array
+------------------
+
+The matrix was then placed as an array: column *c* as a band of four rows,
+and each tag at the same slot of every band, 20 slots of 4.32 um and 80
+bands of 1.08 um between the queue-port strip and the banks (86.4 x 86.4 um
+from x = 12.42 um, y = 18.36 um). The cells were placed by a script before
+global placement, which placed the rest around them. Each trial was judged
+at the global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - trial
+     - what was placed
+     - result
+   * - 1, synthesized netlist as before
+     - each register with its next-state gate, in tag order
+     - more than 20,000 congested gcells after 10 extra iterations at 0.5
+       on M2 and 0.4 on M3 (the report stops there)
+   * - 2, groups of four tags kept whole through synthesis
+     - not placed
+     - 52,854 cells and 46% SLVT at synthesis, against 42,499 and 12%
+   * - 3, groups of four tags built from cells, released after global
+       placement
+     - the 1,600 groups, then free
+     - legalisation and repair moved more than a third of the group cells off their
+       slots; 2,544 and 1,353 tracks of overflow after 5 and 10 iterations
+   * - 4, as 3, fixed for the rest of the flow
+     - the 1,600 groups, fixed
+     - see below
+
+Trial 1 failed on the OR trees. Synthesis builds each column's OR tree in an
+order of its own. Walking the tree of column 7 meets the bits 51, 43, 22, 12,
+66 first, and that of column 8 the bits 70, 12, 51, 5, 49. No placement of
+tags serves every column, and in tag order the tree's gates span the band:
+the register outputs in the array had 123.7 mm of horizontal extent,
+against 70.4 mm in the free placement.
+
+Trial 2 kept each group as a module of its own. Each of the 1,600 copies was
+mapped alone, with its own inverters and fast cells, which the SLVT limit
+does not allow.
+
+Trials 3 and 4 build each group from cells: per tag a NAND2, an OAI22 and the
+register, and per group two OA22 and a NAND2 for its share of the column's
+OR tree, with the column's inverted write, clear, live and select lines
+made once outside the groups. Synthesis then gave 43,874 cells with 5.3%
+SLVT, and each group is the same tile. In trial 3 the group cells were free
+after global placement, and legalisation moved more than a third of them away, up to
+eight bands. In trial 4 they stayed fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - free placement (523b140)
+     - array, trial 4
+   * - signal wire length after placement (half perimeter)
+     - 549 mm
+     - 348 mm
+   * - setup at SS after the tree and its repair
+     - +1.2 ps
+     - -51.0 ps (TNS -625 ps)
+   * - global route, 0.5 on M2 and 0.4 on M3, overflow after 5, 10 and 15
+       extra iterations
+     - 1,528, 773, 538 tracks
+     - 1,985, 1,414, 1,283 tracks
+   * - global route, 0.25 on every layer, overflow after 5, 10 and 15
+       extra iterations
+     - 28, 4, none (converged after 11)
+     - 1,158, 762, 661 tracks
+
+The array cut the wire length by more than a third and still routed far
+worse. After 15 iterations at 0.25, 350 of the 369 congested gcells lay
+inside the array, and all of them lacked horizontal tracks. The tiles pack a
+tag's three cells into about 2.5 um of the 4.32 um slot, and the placer's
+routability mode, which spreads cells where demand is high, cannot move
+fixed cells. The free placement spreads the same cells as the demand
+requires. The worst setup paths run from the take tag's decode to the queue
+ports' clear gates: each take select now drives its band and its slot, an L
+of about 170 um.
+
+The array was dropped for this pass. Its RTL and scripts are not in the
+flow.
+
+Full detailed route
+-------------------
+
+The router was started with its full number of passes on the global route
+of the padded placement (the flow of commit 523b140, 0.25 on every layer),
+at eight threads, in the background of the trials above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - pass
+     - violations after it
+     - time
+     - peak memory
+   * - 0
+     - 44,962
+     - 51.7 min
+     - 22.9 GB
+   * - 1
+     - 13,014
+     - 78.1 min
+     - 26.4 GB
+
+The third pass had reached 30% with 12,623 violations after 19.6 min when
+the run was stopped to free the memory for the route below.
+
+Global route with the upper layers opened
+-----------------------------------------
+
+With 0.5 on M2 and 0.4 on M3, the free placement's global route had stalled
+between 500 and 800 tracks of overflow, while the router needs that room on M2 and M3
+to reach the pins. The stalls lay in horizontal capacity over the matrix, and
+M4 and M6, the other horizontal layers, were only 53% and 41% used with the
+platform's 0.25. The route was run again from the same clock-tree database
+with M4 to M7 derated by 0.1 instead::
+
+    [INFO GRT-0096] Final congestion report:
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              273638        163039           59.58%             0 /  0 /  0
+    M3              463249        300124           64.79%             0 /  0 /  0
+    M4              521122        288220           55.31%             0 /  0 /  0
+    M5              542460        248137           45.74%             0 /  0 /  0
+    M6              430529        167304           38.86%             0 /  0 /  0
+    M7              460703         97374           21.14%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 852920 um
+
+It converged after about 11 extra iterations (2 tracks after 5, 1 after 10)
+in 7.2 min, with 852.9 mm of wire against 861.6 mm. Repair on its parasitics
+left setup met at SS (worst endpoint +0.6 ps) and hold met at FF (+5.0 ps),
+with 51,545 cells. This is the global route that the flow now uses
+(``flow/scripts/grt_pre.tcl``).
