@@ -36,9 +36,10 @@ GRT_INPUTS := flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl f
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
+ECO_SCRIPTS := flow/scripts/eco.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
-	$(CTS_INPUTS) $(GRT_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+	$(CTS_INPUTS) $(GRT_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 TOOLS := $(shell yosys -V) openroad $(shell openroad -version)
 SETTINGS := NUM_TAGS=$(NUM_TAGS) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(TOOLS)
 
@@ -112,7 +113,7 @@ route: grt
 # stage does not read yet: its detailed route needs a route without
 # violations to finish in reasonable time.
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS) RUN_LOG_NAME_STEM=5_2_eco
 	grep -q '^eco done' $(LOGS)/5_2_eco.log
 
 # filler cells, extraction, the final report and the GDS
