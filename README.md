@@ -9,7 +9,9 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![routed layout, M2 to M7 (blue, red, green, orange, cyan, magenta), after the router's first pass](runs/detailed-route.png)
+![routed block of commit 523b140: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
+
+The routing layers of the same layout are drawn in `runs/detailed-route.png`.
 
 The block is **not signed off**. It runs from RTL to GDS with `make final`,
 and the full `signoff run` has been made on that layout and recorded in
@@ -93,6 +95,7 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | setup, synthesis, floorplan and placement |
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
 | `make final` | detailed route (first pass), fill and GDS |
+| `make eco` | repair on the extracted routed database, buffers on the scan inputs, and the changed nets routed again, into `5_2_eco.odb` (not yet read by `make final`) |
 | `make signoff` | the flow to GDS, the full `signoff run`, the project's own checks of the routed design and the views |
 | `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
 | `make report-critical-paths` | slack at SS of the plan's three critical paths, with their SLVT share (`CRITICAL_ODB`, `CRITICAL_SDC`, `CRITICAL_SPEF`) |
