@@ -200,3 +200,57 @@ in 7.2 min, with 852.9 mm of wire against 861.6 mm. Repair on its parasitics
 left setup met at SS (worst endpoint +0.6 ps) and hold met at FF (+5.0 ps),
 with 51,545 cells. This is the global route that the flow now uses
 (``flow/scripts/grt_pre.tcl``).
+
+Its router, with all passes, was started on this global route. The first
+pass took 46.3 min (peak 21.5 GB) and left 35,247 violations, against
+44,962 on the platform's global route.
+
+Clock gate copies
+-----------------
+
+The clock report on the clock-tree database of the same flow gave 337 to
+458 ps at SS at the registers (121 ps of skew, placement estimates). Grouped
+by the clock gate above each register, the spread came from the matrix::
+
+    skew: free                                   1158   370.7   412.8   384.8
+    skew: u_queue_ports.g_queue[*].u_kill_gate    800   355.8   434.1   407.1
+    skew: u_dep_matrix.g_column[*].u_gate        6320   336.9   457.5   400.6
+
+(registers, earliest, latest and mean arrival in ps). Each column's 79
+registers are spread over the whole matrix, so each column gate drove a
+net of about 570 um, which the tree builder buffered with 14 buffers on
+average, in subtrees of differing depth. The tree step now copies every
+clock gate with more than 20 registers once for each cluster of about 20
+(k-means on the register locations), with the copy at the cluster's centre
+and the gate's own clock, enable and test inputs. On the same placement
+this gave 387 copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the tree, placement estimates
+     - one gate for each enable
+     - gate copies
+   * - core_clk at the registers, SS
+     - 336.9 to 457.5 ps (120.6 ps of skew)
+     - 331.9 to 390.9 ps (59.0 ps)
+   * - core_clk at the registers, FF
+     - 197.2 to 264.9 ps (67.7 ps)
+     - 193.7 to 237.1 ps (43.3 ps)
+   * - banks, SS
+     - 294.7 to 407.5 ps
+     - 281.2 to 370.7 ps
+   * - hold buffers from the tree step's repair
+     - 2,929
+     - 2,773
+   * - setup at SS after the tree's repair
+     - +1.2 ps
+     - -0.1 ps
+   * - cells
+     - 51,438
+     - 51,885
+
+This meets the plan's targets for skew and insertion delay before routing.
+The routed and extracted figures, and the clock slew at TT, are not yet
+measured with the copies.
