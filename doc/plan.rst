@@ -385,10 +385,10 @@ Clock tree
 
 ``core_clk`` has one tree from a BUFx16f root buffer beside its pin, built
 with sink clustering and LVT buffers (BUFx4 to BUFx12), its wires estimated
-on M5. Before the tree is built, every clock gate with more than 20
-registers is copied once for each cluster of about 20 of its registers, and
-each copy is placed at its cluster's centre, so that no gated branch runs
-deeper than the free registers' branches. The banks' clock pins are held off
+on M5. Before the tree is built, each matrix column's clock gate is copied
+once for each cluster of about 20 of its registers, and each copy is placed
+at its cluster's centre, so that the columns' gated branches run no deeper
+than the free registers' branches. The banks' clock pins are held off
 the tree while it is built and then each gets a buffer on the branch above
 its nearest free register. The tree is built to these targets, read at SS on
 the routed and extracted database:
@@ -419,6 +419,6 @@ the routed and extracted database:
 A clock gate's own clock arrives earlier than its registers' by the gate's
 delay and its subtree, and the enable's path must absorb that. The routed
 database of commit 523b140, built without the gate copies, read 347 to 477 ps
-at the registers (129 ps of skew). With the copies, the tree read 332 to
-391 ps (59 ps of skew) after it was built, with placement estimates; the
-routed figures are not yet measured.
+at the registers (129 ps of skew). With the copies, the tree read 351 to
+435 ps (84 ps of skew) after it was built, with placement estimates, so it
+still misses both targets; the routed figures are not yet measured.

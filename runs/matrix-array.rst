@@ -219,7 +219,7 @@ by the clock gate above each register, the spread came from the matrix::
 (registers, earliest, latest and mean arrival in ps). Each column's 79
 registers are spread over the whole matrix, so each column gate drove a
 net of about 570 um, which the tree builder buffered with 14 buffers on
-average, in subtrees of differing depth. The tree step now copies every
+average, in subtrees of differing depth. The tree step was made to copy every
 clock gate with more than 20 registers once for each cluster of about 20
 (k-means on the register locations), with the copy at the cluster's centre
 and the gate's own clock, enable and test inputs. On the same placement
@@ -251,6 +251,75 @@ this gave 387 copies:
      - 51,438
      - 51,885
 
-This meets the plan's targets for skew and insertion delay before routing.
-The routed and extracted figures, and the clock slew at TT, are not yet
-measured with the copies.
+The global route that followed converged without overflow, but the
+legalisation after its repair failed on two new hold buffers::
+
+    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+    [INFO DPL-0035]  hold15550
+    [INFO DPL-0035]  hold18099
+    [ERROR DPL-0036] Detailed placement failed.
+
+Where they were to go was not found in this pass. The copies were then kept
+to the 80 matrix column gates (240 copies), and the flow ran through the
+global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - one gate for each enable
+     - every large gate copied
+     - matrix gates copied
+   * - core_clk at the registers, SS, after the tree
+     - 336.9 to 457.5 ps (120.6)
+     - 331.9 to 390.9 ps (59.0)
+     - 350.5 to 434.5 ps (84.0)
+   * - core_clk at the registers, FF, after the tree
+     - 197.2 to 264.9 ps (67.7)
+     - 193.7 to 237.1 ps (43.3)
+     - 204.2 to 262.8 ps (58.6)
+   * - hold buffers from the tree step's repair
+     - 2,929
+     - 2,773
+     - 1,709
+   * - setup at SS after the tree's repair
+     - +1.2 ps
+     - -0.1 ps
+     - -1.4 ps
+   * - global route (0.5 / 0.4 / 0.1)
+     - no overflow
+     - no overflow, legalisation failed
+     - no overflow
+   * - setup and hold after the global route's repair
+     - +0.6 ps, +5.0 ps at FF
+     - not reached
+     - -8.8 ps (TNS -14.3 ps), +4.5 ps at FF
+   * - cells after the global route
+     - 51,545
+     - not reached
+     - 52,429
+
+With the matrix gates copied, the registers latest on the tree are now the
+free ones (392.5 to 434.5 ps) and the queue ports and free-list pointers,
+not the matrix, and the skew stays above the plan's 80 ps. The flow keeps
+the matrix gates' copies. Setup after the global route is within the 20 ps
+that the judgement at global route allows, and its last 8.8 ps are left to
+repair on the routed database. The routed and extracted figures, and the
+clock slew at TT, are not yet measured with the copies.
+
+ECO stage
+---------
+
+``make eco`` repairs the routed database on its own extracted wires and
+routes the changed nets again. Its first half (extraction, repair,
+legalisation of the new cells, incremental global route) was run on the
+first-pass layout of commit 523b140. Before repair it read the same worst
+slacks as the signoff run, setup -58.92 ps (TNS -415.66 ps) and hold -6.92
+ps, with 50 slew violations. It added 16 scan input buffers, 53 buffers for
+slew, one for setup, 92 hold buffers and 75 resized cells (70 of them to a faster
+threshold voltage), left setup unrepaired ("Unable to repair all setup
+violations", RSZ-0062), legalised without a violation, and marked 540 nets
+to route again. The incremental detailed route was not run, since on that
+layout the router would start on 44,962 violations, and the final stage
+does not read the ECO's database yet.

@@ -204,6 +204,26 @@ Runs
      - 0 after about 11 extra iterations
      - not run
      - 58.9% of the L
+   * - every clock gate with more than 20 registers copied by cluster, tree
+       and global route (same record)
+     - work tree after 00fc073
+     - global route, failed in legalisation (DPL-0036)
+     - -0.1 (after the tree)
+     - -0.1
+     - met after the tree
+     - 0 before repair
+     - not run
+     - 59.6% of the L after the tree
+   * - matrix column gates copied by cluster, tree and global route (same
+       record)
+     - this commit's flow
+     - global route
+     - -8.8 (SS, after repair)
+     - -14.3
+     - met (+4.5 ps at FF)
+     - 0
+     - not run
+     - 59.5% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -5,14 +5,16 @@ set_wire_rc -clock -layer M5
 # clock gate copies
 # A gate whose registers lie far apart gets a deep subtree of its own, and the
 # matrix columns' gates, whose registers spread over the whole matrix, set the
-# tree's skew. Each gate with more than 20 registers gets a copy for every
-# cluster of about 20, placed at the cluster's centre, so that the tree
-# reaches each cluster at the depth of the free registers.
+# tree's skew. Each of them gets a copy for every cluster of about 20 of its
+# registers, placed at the cluster's centre, so that the tree reaches each
+# cluster at the depth of the free registers. With every large gate copied,
+# legalisation after the global route's repair failed on two hold buffers
+# (DPL-0036), so only the matrix gates are copied.
 set block [ord::get_db_block]
 set sinks_per_gate 20
 set copies 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || ![string match u_dep_matrix.* [$gate getName]]} {
     continue
   }
   set loads {}

@@ -71,11 +71,21 @@ Closed:
 - the hand-off views, built from the routed database by `make views`
 
 Open:
-- detailed routing: the dependency matrix does not route in the router's
-  first pass at this die size, and a second pass takes longer than the rest
-  of the flow. A die 16% larger routed globally with tighter M2 and M3 but
-  missed setup by 71.7 ps (runs/routability.rst). Until the route is clean,
-  DRC, LVS, slack, clock slew and signal slew stay open in `signoff/pending`.
+- detailed routing: the router's first pass leaves the dependency matrix
+  unrouted. Run with all its passes, it fell from 44,962 violations to 13,014
+  after the second pass, at over an hour a pass. The global route now leaves
+  half of M2 and 60% of M3 to the router and converges without overflow,
+  which cut the first pass to 35,247 violations. Placing the matrix as a
+  fixed array shortened its wires by a third but routed far worse, and was
+  dropped (runs/matrix-array.rst). Until the route is clean, DRC, LVS, slack,
+  clock slew and signal slew stay open in `signoff/pending`.
+- the clock tree now copies each clock gate for every cluster of about 20
+  registers, which halves the skew before routing (59.0 ps at SS); the flow
+  has not yet been run to GDS with it and with the new global route, so the
+  figures above are those of commit 523b140's layout
+- the ECO stage (`make eco`) has been run up to its incremental route on the
+  first-pass layout; its detailed route waits for a clean route
+- release 1.0 waits for the clean route
 
 Open items with their figures are listed in `signoff/pending`. The records
 of the runs, and the table of them, are in `runs/`.
