@@ -216,7 +216,7 @@ Runs
      - 59.6% of the L after the tree
    * - matrix column gates copied by cluster, tree and global route (same
        record)
-     - this commit's flow
+     - faf0a1c
      - global route
      - -8.8 (SS, after repair)
      - -14.3

@@ -79,10 +79,11 @@ Open:
   fixed array shortened its wires by a third but routed far worse, and was
   dropped (runs/matrix-array.rst). Until the route is clean, DRC, LVS, slack,
   clock slew and signal slew stay open in `signoff/pending`.
-- the clock tree now copies each clock gate for every cluster of about 20
-  registers, which halves the skew before routing (59.0 ps at SS); the flow
-  has not yet been run to GDS with it and with the new global route, so the
-  figures above are those of commit 523b140's layout
+- the clock tree now copies each matrix column's clock gate for every
+  cluster of about 20 registers, which cuts the skew before routing from
+  120.6 to 84.0 ps at SS, still above the plan's 80 ps; the flow has not yet
+  been run to GDS with it and with the new global route, so the figures
+  above are those of commit 523b140's layout
 - the ECO stage (`make eco`) has been run up to its incremental route on the
   first-pass layout; its detailed route waits for a clean route
 - release 1.0 waits for the clean route
