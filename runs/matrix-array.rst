@@ -203,7 +203,10 @@ with 51,545 cells. This is the global route that the flow now uses
 
 Its router, with all passes, was started on this global route. The first
 pass took 46.3 min (peak 21.5 GB) and left 35,247 violations, against
-44,962 on the platform's global route.
+44,962 on the platform's global route. Halfway through the second pass it
+counted 26,939, against 35,134 at the same point on the platform's route,
+and it was stopped there, about 40 min into that pass, to free the machine
+for the flow with the clock gate copies below.
 
 Clock gate copies
 -----------------

@@ -184,6 +184,16 @@ Runs
      - 0
      - 44,962 after pass 0, 13,014 after pass 1, 12,623 at 30% of pass 2
      - 58.9% of the L
+   * - full detailed route on the global route with M4 to M7 at 0.1,
+       stopped in its second pass (same record)
+     - 54dc3fc flow, router passes not capped
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 35,247 after pass 0, 26,939 at 50% of pass 1
+     - 58.9% of the L
    * - matrix as an array of four-tag groups built from cells, fixed (same
        record, trial 4)
      - trial work tree after 7f32e10
