@@ -326,3 +326,75 @@ violations", RSZ-0062), legalised without a violation, and marked 540 nets
 to route again. The incremental detailed route was not run, since on that
 layout the router would start on 44,962 violations, and the final stage
 does not read the ECO's database yet.
+
+First pass of the current flow
+------------------------------
+
+Run: ``make final`` on commit 7c76de6 (matrix gate copies, global route with
+0.5 / 0.4 / 0.1, router stopped after its first pass), eight threads, with a
+CI run beside it for its first 19 minutes. The first pass took 59.9 min
+(peak 22.8 GB) and left 34,223 violations::
+
+    [INFO DRT-0199]   Number of violations = 34223.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    829      0   1211      0     99      0     33      0
+    EOL                  0    792      0    371      0    638      0    110      0     25      0      5
+    Metal Spacing      991    602      0   2484      0   2050      0    851      0    101      0     37
+    Recheck             12   3132      0   2176      0    994      0    385      0     92      0     10
+    Short                0   1704    101    895     41   1993    128    965     25    333      7     33
+    eolKeepOut           0   4374      0   1246      0   3628      0    603      0     93      0     23
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - first pass
+     - flow of 523b140
+     - flow of 7c76de6
+   * - violations
+     - 44,962
+     - 34,223
+   * - shorts on M2
+     - 4,188
+     - 1,704
+   * - end-of-line keep-out on M2
+     - 7,566
+     - 4,374
+   * - wire
+     - 742 mm
+     - 730.7 mm
+   * - vias
+     - 840,390
+     - 797,825
+
+M4 now carries more of the misses (1,993 shorts against 1,643), as the
+global route moved wire there. The final stage's report (merged view,
+extracted parasitics) and the project's clock report on the routed database
+read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the first pass
+     - layout of 523b140
+     - layout of 7c76de6
+   * - setup at SS
+     - -58.9 ps (TNS -415.7 ps)
+     - -36.5 ps (TNS -293.0 ps)
+   * - hold at FF
+     - -6.9 ps (TNS -56.1 ps)
+     - -12.6 ps (TNS -176.7 ps)
+   * - core_clk at the registers, SS
+     - 347.4 to 476.6 ps (129.3 ps)
+     - 356.2 to 446.0 ps (89.7 ps)
+   * - core_clk at the registers, FF
+     - 203.2 to 280.8 ps (77.6 ps)
+     - 209.2 to 273.7 ps (64.5 ps)
+   * - cells
+     - 51,647
+     - 52,429
+
+Both layouts carry the first pass's shorts and detours, so their slacks are
+not those of a clean route. No signoff run was made on the new layout, and
+its DRC, LVS and clock slew were not read.

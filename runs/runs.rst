@@ -234,6 +234,16 @@ Runs
      - 0
      - not run
      - 59.5% of the L
+   * - matrix gate copies and the new global route to GDS, router stopped
+       after its first pass (same record)
+     - 7c76de6
+     - GDS, no signoff run
+     - -36.5 (SS, merged view, extracted)
+     - -293.0
+     - -12.6 ps at FF
+     - 0
+     - 34,223 router violations; DRC and LVS not read
+     - 59.5% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -80,10 +80,11 @@ Open:
   dropped (runs/matrix-array.rst). Until the route is clean, DRC, LVS, slack,
   clock slew and signal slew stay open in `signoff/pending`.
 - the clock tree now copies each matrix column's clock gate for every
-  cluster of about 20 registers, which cuts the skew before routing from
-  120.6 to 84.0 ps at SS, still above the plan's 80 ps; the flow has not yet
-  been run to GDS with it and with the new global route, so the figures
-  above are those of commit 523b140's layout
+  cluster of about 20 registers. On the routed layout of commit 7c76de6 the
+  skew at the registers is 89.7 ps at SS (129.3 ps before), still above the
+  plan's 80 ps. That layout's first pass left 34,223 router violations and
+  had no signoff run, so the figures above are those of commit 523b140's
+  layout
 - the ECO stage (`make eco`) has been run up to its incremental route on the
   first-pass layout; its detailed route waits for a clean route
 - release 1.0 waits for the clean route
