@@ -419,6 +419,6 @@ the routed and extracted database:
 A clock gate's own clock arrives earlier than its registers' by the gate's
 delay and its subtree, and the enable's path must absorb that. The routed
 database of commit 523b140, built without the gate copies, read 347 to 477 ps
-at the registers (129 ps of skew). With the copies, the tree read 351 to
-435 ps (84 ps of skew) after it was built, with placement estimates, so it
-still misses both targets; the routed figures are not yet measured.
+at the registers (129 ps of skew). With the copies, the routed database of
+commit 7c76de6 read 356 to 446 ps (90 ps of skew), so the tree still misses
+both targets.
