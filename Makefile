@@ -33,13 +33,14 @@ CHECK_SCRIPTS := flow/scripts/check_placed.tcl
 SYNTH_SCRIPTS := flow/scripts/synth_keep.tcl
 CTS_INPUTS := flow/cts.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_summary.tcl)
 GRT_INPUTS := flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl flow/scripts/stage_summary.tcl
+ROUTE_INPUTS := flow/route.mk flow/scripts/route_steps.tcl
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
 ECO_SCRIPTS := flow/scripts/eco.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
-	$(CTS_INPUTS) $(GRT_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 TOOLS := $(shell yosys -V) openroad $(shell openroad -version)
 SETTINGS := NUM_TAGS=$(NUM_TAGS) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(TOOLS)
 
@@ -104,21 +105,26 @@ grt: cts
 	@grep -A12 'GRT-0096' $(LOGS)/5_1_grt.log | tail -12
 	@head -11 $(REPORTS)/5_1_grt_summary.txt
 
+# The router's result is kept as 5_2_route_drt.odb, and the ECO writes the
+# 5_2_route.odb that the final stage reads.
 route: grt
-	$(call stage,route,grt,flow/route.mk,$(ORFS) do-5_2_route,$(RESULTS)/5_2_route.odb)
-	@grep 'DRT-0199' $(LOGS)/5_2_route.log | tail -1
+	$(call stage,route,grt,$(ROUTE_INPUTS),\
+		$(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb,\
+		$(RESULTS)/5_2_route_drt.odb)
+	@grep '^route step' $(LOGS)/5_2_route.log
 
-# Repair on the extracted routed database, with buffers on the scan inputs,
-# then the changed nets routed again. It writes 5_2_eco.odb, which the final
-# stage does not read yet: its detailed route needs a route without
-# violations to finish in reasonable time.
+# repair on the extracted routed database, with buffers on the scan inputs,
+# then the changed nets routed again
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS) RUN_LOG_NAME_STEM=5_2_eco
-	grep -q '^eco done' $(LOGS)/5_2_eco.log
+	$(call stage,eco,route,$(ECO_SCRIPTS),\
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS) RUN_LOG_NAME_STEM=5_2_eco && \
+		grep -q '^eco done' $(LOGS)/5_2_eco.log,\
+		$(RESULTS)/5_2_route.odb)
+	@grep '^eco: ' $(LOGS)/5_2_eco.log
 
 # filler cells, extraction, the final report and the GDS
-final: route
-	$(call stage,final,route,$(FINISH_INPUTS),\
+final: eco
+	$(call stage,final,eco,$(FINISH_INPUTS),\
 		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,\
 		$(RESULTS)/6_final.gds)
 	@mkdir -p $(PRODUCTS)

@@ -4,8 +4,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROUTE_DIR)/scripts/grt_post.tcl
 
 # detailed route
-# The first pass over the dependency matrix takes about an hour and leaves
-# tens of thousands of violations, which later passes reduce slowly. Until the
-# matrix routes, the router stops after its first pass (iteration 0), so that
-# fill, GDS and signoff run on its result.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router is run pass by pass, so that the passes after the first rip up
+# only the nets at a violation (flow/scripts/route_steps.tcl).
+export DETAILED_ROUTE_ARGS = -single_step_dr -verbose 1
+export POST_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/scripts/route_steps.tcl

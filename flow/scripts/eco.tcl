@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -16,9 +16,9 @@ proc report_slack {label} {
 # extracted wires, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
+write_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
 report_slack before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -111,7 +111,16 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $ripped nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+
+# the new nets
+# The stock schedule would run three passes that route only nets without
+# wires, each over the whole block, and then passes over the violations that
+# the route already had. One pass is run here.
+detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+set start [clock seconds]
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+puts "eco: route step, [drt::detailed_route_num_drvs] violations after [expr {[clock seconds] - $start}] s"
+drt::step_end
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -122,5 +131,5 @@ foreach corner {slow fast} {
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 puts "eco done"
