@@ -105,26 +105,26 @@ grt: cts
 	@grep -A12 'GRT-0096' $(LOGS)/5_1_grt.log | tail -12
 	@head -11 $(REPORTS)/5_1_grt_summary.txt
 
-# The router's result is kept as 5_2_route_drt.odb, and the ECO writes the
-# 5_2_route.odb that the final stage reads.
+# A copy of the router's result, 5_2_route_drt.odb, is what the ECO reads.
 route: grt
 	$(call stage,route,grt,$(ROUTE_INPUTS),\
-		$(ORFS) do-5_2_route && mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb,\
+		$(ORFS) do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb,\
 		$(RESULTS)/5_2_route_drt.odb)
 	@grep '^route step' $(LOGS)/5_2_route.log
 
-# repair on the extracted routed database, with buffers on the scan inputs,
-# then the changed nets routed again
+# Repair on the extracted routed database, with buffers on the scan inputs,
+# then the changed nets routed again, into 5_2_eco.odb. The final stage does
+# not read it yet.
 eco: route
 	$(call stage,eco,route,$(ECO_SCRIPTS),\
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS) RUN_LOG_NAME_STEM=5_2_eco && \
 		grep -q '^eco done' $(LOGS)/5_2_eco.log,\
-		$(RESULTS)/5_2_route.odb)
+		$(RESULTS)/5_2_eco.odb)
 	@grep '^eco: ' $(LOGS)/5_2_eco.log
 
 # filler cells, extraction, the final report and the GDS
-final: eco
-	$(call stage,final,eco,$(FINISH_INPUTS),\
+final: route
+	$(call stage,final,route,$(FINISH_INPUTS),\
 		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,\
 		$(RESULTS)/6_final.gds)
 	@mkdir -p $(PRODUCTS)
@@ -135,7 +135,7 @@ final: eco
 # the whole signoff run, then the project's own checks of the routed design
 signoff: final
 	status=0; \
-	signoff run signoff/pheasant_bru.toml -j $(NUM_CORES) --out build/signoff-full || status=$$?; \
+	signoff run signoff/pheasant_bru.toml -j $(NUM_CORES) --record --out build/signoff-full || status=$$?; \
 	$(MAKE) --no-print-directory own-final views || status=1; \
 	exit $$status
 

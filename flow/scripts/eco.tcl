@@ -131,5 +131,5 @@ foreach corner {slow fast} {
 report_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 puts "eco done"
