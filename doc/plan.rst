@@ -420,5 +420,7 @@ A clock gate's own clock arrives earlier than its registers' by the gate's
 delay and its subtree, and the enable's path must absorb that. The routed
 database of commit 523b140, built without the gate copies, read 347 to 477 ps
 at the registers (129 ps of skew). With the copies, the routed database of
-commit 7c76de6 read 356 to 446 ps (90 ps of skew), so the tree still misses
-both targets.
+commit 7c76de6 read 356 to 446 ps (90 ps of skew), and the layout of
+commit 16fc982, with the same tree, reads the same. The tree still misses
+both targets, while its clock slew at TT is 55.2 ps in signoff's run on that
+layout.

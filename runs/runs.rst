@@ -244,6 +244,35 @@ Runs
      - 0
      - 34,223 router violations; DRC and LVS not read
      - 59.5% of the L
+   * - router started on the saved first pass of 7c76de6 (Detailed route
+       pass by pass)
+     - work tree after 6d9f3ea
+     - detailed route, stopped at 10% of its first incremental pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not read (DRT-1231 on a matrix register's D pin)
+     - 59.5% of the L
+   * - two router passes, the second only at the violations, to GDS and
+       signoff (same record)
+     - 16fc982
+     - signoff, SIGNOFF OPEN
+     - -36.2 (SS, func, signoff)
+     - -325.2
+     - -13.2 ps at FF (71 endpoints)
+     - 0
+     - 5,585 router violations; 483 beyond the stock markers, 496 LVS shorts
+     - 60.0% of the L
+   * - ECO on the two-pass route (Detailed route pass by pass)
+     - 16fc982 with the ECO in the chain (b6108e8)
+     - ECO, killed for lack of memory in its incremental route
+     - +1.7 (SS, after repair, before rerouting)
+     - 0
+     - +5.0 ps at FF (after repair)
+     - 0
+     - not read
+     - 281 cells added
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -1,0 +1,179 @@
+Detailed route pass by pass
+===========================
+
+The router's stock schedule follows its first pass with two passes that rip
+up every net again and route it from scratch. On the dependency matrix each
+of them took over an hour: the second pass on the layout of commit 523b140
+ran 78.1 minutes and left 13,014 of 44,962 violations ("Dependency matrix:
+diagnosis, array trials and the full detailed route"). The router can also
+be run one pass at a time (``detailed_route -single_step_dr``, then
+``drt::step_dr`` for each pass and ``drt::step_end``), with the window,
+offset, costs and rip-up mode of each pass chosen by the flow. The route
+stage now does this through ``flow/scripts/route_steps.tcl``. Its second pass
+rips up only the nets at a violation, in windows of 5 x 5 gcells, so that it
+works on the violations left by the first pass and nothing else.
+
+Continuing from the saved first pass
+------------------------------------
+
+The first pass of the current flow was already on disk, so the router was
+first started on that routed database. On a database that has wires, the
+router's first three passes route only the nets without wires. That pass
+was far slower than a first pass from the global route, and it reported a
+pin without an access point on a net that no edit had touched::
+
+    [ERROR DRT-1231] Pin u_dep_matrix.g_column\[26\].column\[6\]$_DFF_P_/D does not have access point
+        Completing 10% with 0 violations.
+        elapsed time = 00:09:16, memory = 12966.26 (MB).
+
+A first pass from the global route reaches 10% in 2 minutes 31 seconds. The
+run was stopped, and the passes were run from the global route instead.
+
+Run
+---
+
+The run started from the global route of the current flow (commit 6d9f3ea,
+no overflow), at eight threads. It used the step list of
+``flow/scripts/route_steps.tcl`` in a script of its own (``read_db`` of
+``5_1_grt.odb``, then the same commands as the route stage's hook), and its
+result was installed as the route stage's result. Through make, the same
+passes run inside the flow's route stage. That hook was run through the
+flow's route stage on a small example design, where it routed clean in two
+passes, but the full block has not been routed through make with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 14 14 14
+
+   * - pass
+     - window, offset, maze iterations, rip-up
+     - violations
+     - time
+     - peak memory
+   * - 0
+     - 7 gcells, 0, 3, every net
+     - 34,223
+     - 59.3 min
+     - 20.6 GB
+   * - 1
+     - 5 gcells, -5, 3, nets at a violation
+     - 5,585
+     - 90.4 min
+     - 34.2 GB
+
+The first pass equals the flow's earlier first pass to the violation.
+After the second pass, the violations by layer were::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    140      0    245      0     26      0     17      0
+    EOL                  0    134      0     48      0     60      0     21      0      6      0      0
+    Metal Spacing      268     89      0    930      0    600      0    216      0     50      0     20
+    Short                0    281      4    245      8    527      2    175      0     63      0     15
+    eolKeepOut           0    558      0    152      0    350      0     93      0     33      0      6
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - after the pass
+     - 0
+     - 1
+   * - violations
+     - 34,223
+     - 5,585
+   * - shorts (metal and cut)
+     - 6,225
+     - 1,320
+   * - M2 shorts
+     - 1,704
+     - 281
+   * - end-of-line keep-out
+     - 9,967
+     - 1,192
+   * - wire
+     - 730.7 mm
+     - 730.5 mm
+
+One such pass removed 84% of the violations, where a pass that ripped up
+every net removed 71% (44,962 to 13,014) in 78 minutes. The run was stopped
+after the second pass, so that the final stage and the signoff run could
+follow in the same session. The committed step list holds these two passes
+only, so that make rebuilds this result. Further passes at the violations
+are the next step.
+
+Signoff on the two-pass route
+-----------------------------
+
+``make signoff`` then ran fill, extraction and GDS on this route, the full
+signoff run, the project's own checks and the views. Against the signoff
+run on the layout of commit 523b140, whose router stopped after its first
+pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - layout of 523b140
+     - layout of 16fc982
+   * - router violations (router's count)
+     - 44,962
+     - 5,585
+   * - rule markers and shorts (signoff ``routing``)
+     - 34,744 and 7,161
+     - 4,360 and 1,169
+   * - deck violations beyond the stock markers
+     - 1,427
+     - 483
+   * - LVS shorts
+     - 1,623
+     - 496
+   * - setup at SS in ``func``
+     - -58.9 ps, TNS -415.7 ps
+     - -36.2 ps, TNS -325.2 ps
+   * - hold at FF
+     - -6.9 ps, TNS -56.1 ps
+     - -13.2 ps, TNS -218.8 ps
+   * - clock slew at TT (at most 60 ps)
+     - 77.6 ps
+     - 55.2 ps, passed
+   * - pins over 320 ps of slew at SS, TT, FF
+     - 255, 52, 46
+     - 178, 0, 0
+   * - IR drop, power
+     - 1.33%, 70.5 mW
+     - 1.33%, 70.7 mW
+
+The clock slew now passes, and its row left ``signoff/pending``. The first
+run of ``make signoff`` ended SIGNOFF FAIL for that reason alone, since a
+row under which nothing fails must be removed. The worst hold path is now
+the bank write data (``u_checkpoint.write_map[15]`` to bank 0's
+``wd_in[15]``). Both slack misses, and the two scan inputs without a buffer,
+are what the ECO stage is written to repair.
+
+ECO on the two-pass route (failed)
+----------------------------------
+
+``make eco`` was run on the same route in a build folder of its own, beside
+the signoff run. Its repair on the extracted wires met both corners before
+any rerouting::
+
+    RSZ-0099 setup     0 | -36.210 ... final |  1.667   (95 cells resized, 77 of them to a faster Vt)
+    RSZ-0032 hold      0 | -13.175 ... final |  5.018   (211 hold buffers)
+    RSZ-0038 Inserted 54 buffers in 35 nets.
+    eco: 281 cells added, 870 nets to route again
+
+Legalization moved 373 cells, at most 6.9 um. The incremental pass of the
+router, which routes only the 870 nets without wires, then ran as slowly as
+the continuation above, and grew to 29.9 GB::
+
+        Completing 20% with 0 violations.
+        elapsed time = 00:16:26, memory = 26715.44 (MB).
+    Out of memory: Killed process 13672 (openroad.bin) total-vm:30812272kB, anon-rss:29912600kB
+
+The kernel stopped it at about a quarter of the pass, while the signoff run
+took the rest of the memory. The final stage therefore still reads the
+router's result, and the ECO's result was not routed, extracted or signed
+off. The incremental pass visits every window of the block, however few nets
+it routes, and on this route it was as slow as a first pass. The next attempt runs it alone, or limits it
+to the windows of the changed nets.
