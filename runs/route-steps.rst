@@ -177,3 +177,20 @@ router's result, and the ECO's result was not routed, extracted or signed
 off. The incremental pass visits every window of the block, however few nets
 it routes, and on this route it was as slow as a first pass. The next attempt runs it alone, or limits it
 to the windows of the changed nets.
+
+A second attempt ran the ECO alone after the signoff runs. The repair gave
+the same figures, and the incremental pass reported a violation count that
+no route of this block can have::
+
+        Completing 30% with 1485653 violations.
+        elapsed time = 00:17:21, memory = 29327.62 (MB).
+        Completing 80% with 3079676 violations.
+        elapsed time = 00:53:20, memory = 32352.37 (MB).
+
+The pass had reached 90% after 64.7 minutes, with no further line, when it
+was stopped so that this record could land. Its database was never
+written, so the millions of violations were not traced. One difference
+from the router's own incremental passes is that the ECO drives this pass
+by ``drt::step_dr`` after ``detailed_route -single_step_dr``, while the
+router's schedule reaches it from its normal run. Finding the cause comes
+before the ECO joins the chain.

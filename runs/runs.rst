@@ -266,7 +266,8 @@ Runs
      - 60.0% of the L
    * - ECO on the two-pass route (Detailed route pass by pass)
      - 16fc982 with the ECO in the chain (b6108e8)
-     - ECO, killed for lack of memory in its incremental route
+     - ECO, incremental route killed for lack of memory; run again alone, it
+       counted 3,079,676 violations at 90% and was stopped
      - +1.7 (SS, after repair, before rerouting)
      - 0
      - +5.0 ps at FF (after repair)

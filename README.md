@@ -83,7 +83,8 @@ Open:
   and hold on the extracted routed database (-36.2 to +1.7 ps and -13.2 to
   +5.0 ps before rerouting), then routes the changed nets in one incremental
   pass. That pass was killed for lack of memory at about a quarter of its
-  run, so the final stage does not read the ECO's result yet
+  run, and run again alone it counted millions of violations before it was
+  stopped at 90%, so the final stage does not read the ECO's result yet
   (runs/route-steps.rst).
 - skew at the registers is 89.7 ps at SS against the plan's 80 ps, and
   insertion delay 445.9 ps against 400 ps
