@@ -194,3 +194,127 @@ from the router's own incremental passes is that the ECO drives this pass
 by ``drt::step_dr`` after ``detailed_route -single_step_dr``, while the
 router's schedule reaches it from its normal run. Finding the cause comes
 before the ECO joins the chain.
+
+Gated clock subtrees at default spacing
+---------------------------------------
+
+Of the 5,585 violations left by the two-pass route, 1,312 had among their
+sources the root net of a gated clock subtree (``clknet_0_...``), and 440
+more a leaf net of one, mostly metal spacing and shorts on M3 to M5 over
+the dependency matrix and the free-list store. The tree builder gives every
+clock net a non-default rule of double spacing (``CTS_NDR_0``: 36 nm on M2
+and M3, 48 nm on M4 and M5). The global router had already dropped that
+rule on one such net to relieve congestion::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_checkpoint.u_flptr_store.g_tag\[44\].pointer_clk
+
+The route stage now clears the rule from the gated subtrees before the
+router starts (``flow/scripts/route_pre.tcl``). Only the 14 nets of the
+ungated ``core_clk`` trunk keep it::
+
+    route: 877 gated clock nets at default spacing, 14 trunk nets keep the clock rule
+
+The step list was extended by ten passes at the violations, modelled on
+the stock schedule's passes 3 to 24: windows of 7 x 7 gcells, eight maze
+iterations, nets free to leave their guides, offsets that move the window
+edges from one pass to the next, and rising costs. The run started from
+the same global route as before (commit 6d9f3ea's build), at eight threads,
+in a script of its own with the committed steps, and its result was
+installed as the route stage's result. For its first 12 minutes an earlier
+run of the old step list, which had not been stopped, shared the cores
+with it, so the first pass's time is long by an unknown amount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 16
+
+   * - pass
+     - window, offset, maze iterations, rip-up, guides
+     - violations
+     - time
+   * - 0
+     - 7, 0, 3, every net, followed
+     - 23,988
+     - 15.3 min
+   * - 1
+     - 5, -5, 3, nets at a violation, followed
+     - 2,703
+     - 17.9 min
+   * - 2
+     - 7, -3, 8, nets at a violation, free
+     - 146
+     - 6.7 min
+   * - 3
+     - 7, -1, 8, nets at a violation, free
+     - 32
+     - 0.9 min
+   * - 4 to 11
+     - 7, offsets -5 to -1, 8, at or near a violation, free
+     - 31
+     - 0.7 to 3.8 min each
+
+The whole route took 52.8 minutes and peaked at 33.8 GB, where the two
+passes with the rule took 149.7 minutes. The first pass alone used 1 h 44
+min of processor time, against 7 h 14 min before. The 31 violations that
+stayed from pass 4 on are all at fixed geometry, where no route can help::
+
+    Viol/Layer          M4     M7
+    Metal Spacing        4     21
+    Short                0      1
+    eolKeepOut           0      5
+
+- 27 lie on M7 at the notch's south edge, between rename ports on M7 and
+  the M7 supply straps. The straps ended at y = 92.172 um and the ports
+  start at 92.244 um, so a port that stands over a strap, or within a
+  spacing of it, can be reached by no wire. One of them is a short
+  (``rn_restore_map[434]`` to VDD).
+- 4 lie on M4 between a bank's ``read_data[0]`` and the bank abutted below
+  it. The pin ``rd_out[0]`` lies 48 nm above the bank's lower edge, and the
+  lower bank's M4 obstruction ends at that edge.
+
+``make signoff`` on this route gave these figures, against those of the
+two-pass route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - two passes with the rule
+     - rule cleared, 12 passes
+   * - router violations
+     - 5,585
+     - 31
+   * - rule markers and shorts (signoff ``routing``)
+     - 4,360 and 1,169
+     - 31 and 1
+   * - deck violations beyond the stock markers
+     - 483
+     - none (``drc`` passes)
+   * - LVS shorts
+     - 496
+     - 1
+   * - setup at SS in ``func``
+     - -36.2 ps, 24 endpoints
+     - -32.5 ps, 20 endpoints (TNS -309.7 ps)
+   * - hold at FF
+     - -13.2 ps, 71 endpoints
+     - -5.6 ps, 16 endpoints (TNS -24.5 ps)
+   * - pins over 320 ps of slew at SS, TT, FF
+     - 178, 0, 0
+     - 148, 6, 6
+   * - clocks (slew at TT among them)
+     - pass
+     - pass
+   * - ``core_clk`` skew at SS (own clock report)
+     - 89.7 ps
+     - 90.0 ps (357.4 to 447.4 ps)
+   * - power
+     - 70.7 mW
+     - 70.9 mW
+
+The verdict was SIGNOFF FAIL with 23 checks passed, because the ``drc``
+row of ``signoff/pending`` had nothing left under it. The worst setup path
+is now ``u_report_in.g_link[1].rob[1]`` to ``u_age_select.candidate_target[32]``,
+and the worst hold path is still the bank write data. The scan inputs 5
+and 8 still have no buffer, since the final stage does not read the ECO.

@@ -274,6 +274,17 @@ Runs
      - 0
      - not read
      - 281 cells added
+   * - gated clock subtrees at default spacing, twelve router passes, to GDS
+       and signoff (Detailed route pass by pass, gated clock subtrees)
+     - this route's commit, global route of 6d9f3ea
+     - signoff, SIGNOFF FAIL (stale ``drc`` row), 23 passed
+     - -32.5 (SS, func, signoff)
+     - -309.7
+     - -5.6 ps at FF (16 endpoints)
+     - 0
+     - 31 router violations, all at fixed geometry; ``drc`` passes; 1 LVS
+       short
+     - 60.0% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -10,11 +10,11 @@ pheasant_bru,core_area_um2,23041.4
 pheasant_bru,die_area_um2,23701.8
 pheasant_bru,excepted_endpoints,1096
 pheasant_bru,exceptions,10
-pheasant_bru,hold_slack_ns,-0.013175
+pheasant_bru,hold_slack_ns,-0.005595
 pheasant_bru,max_delays_ns,1.25
 pheasant_bru,period_ns,1.25
-pheasant_bru,power_mw,70.7211
-pheasant_bru,setup_slack_ns,-0.03621
+pheasant_bru,power_mw,70.8563
+pheasant_bru,setup_slack_ns,-0.032503
 pheasant_bru,synth_cells,42491
 pheasant_bru,timed_endpoints,53724
-pheasant_bru,wire_length_um,730505
+pheasant_bru,wire_length_um,728563
