@@ -37,7 +37,7 @@ ROUTE_INPUTS := flow/route.mk flow/scripts/route_pre.tcl flow/scripts/route_step
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
-ECO_SCRIPTS := flow/scripts/eco.tcl
+ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/route_steps.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
 	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*.tcl))
@@ -113,18 +113,21 @@ route: grt
 	@grep '^route step' $(LOGS)/5_2_route.log
 
 # Repair on the extracted routed database, with buffers on the scan inputs,
-# then the changed nets routed again, into 5_2_eco.odb. The final stage does
-# not read it yet.
+# then the changed nets routed again. Its result replaces 5_2_route.odb, which
+# the final stage reads.
 eco: route
 	$(call stage,eco,route,$(ECO_SCRIPTS),\
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPTS) RUN_LOG_NAME_STEM=5_2_eco && \
-		grep -q '^eco done' $(LOGS)/5_2_eco.log,\
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
+		grep -q '^eco extract done' $(LOGS)/5_2_eco_extract.log && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+		grep -q '^eco done' $(LOGS)/5_2_eco.log && \
+		cp $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_route.odb,\
 		$(RESULTS)/5_2_eco.odb)
-	@grep '^eco: ' $(LOGS)/5_2_eco.log
+	@grep '^eco: \|^route step' $(LOGS)/5_2_eco.log
 
 # filler cells, extraction, the final report and the GDS
-final: route
-	$(call stage,final,route,$(FINISH_INPUTS),\
+final: eco
+	$(call stage,final,eco,$(FINISH_INPUTS),\
 		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,\
 		$(RESULTS)/6_final.gds)
 	@mkdir -p $(PRODUCTS)

@@ -542,7 +542,7 @@ running north to south, fourteen of each net at a pitch of 10.8 um.
      - extent (y, um)
    * - ``VDD``
      - 8.880 + 10.8 k, k = 0 to 13
-     - 1.071 to 152.829 west of the notch, to 92.172 below it
+     - 1.071 to 152.829 west of the notch, to 90.268 below it
    * - ``VSS``
      - 3.480 + 10.8 k, k = 0 to 13
      - as for ``VDD``

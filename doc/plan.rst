@@ -255,6 +255,10 @@ write bits beside its eight restore bits and the control, tag and clear pins
 at the inner corner. The order is the committed file flow/rename_pin_order.csv,
 which the flow reads and which is part of the hand-off.
 
+The two banks of a column stand 0.48 um apart. A bank's ``rd_out[0]`` pin
+lies 48 nm above its lower edge, too close to the M4 obstruction of a bank
+abutted below it for any wire to reach it.
+
 The macros block M1 to M4. In the west group only the far column's 256
 rename wires cross the near column, on M6. The near column's write data and
 restore registers lie in a strip along the notch's west edge, and the far
@@ -339,7 +343,10 @@ Power grid
 ----------
 
 The grid has M1 and M2 followpins, M5 and M6 straps, and M7 straps that are
-the block's supply pins. Every bank stands upright, so its M4 supply stripes
+the block's supply pins. Below the notch the M7 straps end 2 um short of its
+south edge, where half of the rename pins stand on M7. Ended at the edge,
+they stopped 72 nm short of those pins, and a pin over or beside a strap
+could not be reached. Every bank stands upright, so its M4 supply stripes
 run east to west and are fed from the M5 straps through a macro grid. The
 parent is assumed to feed the M7 straps
 at its M8 crossings, and those points are the power sources for the static

@@ -34,6 +34,7 @@ export MACRO_STRIP_WIDTH ?= 16.2
 export MACRO_CHANNEL_WIDTH ?= 10.8
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_STACK_GAP = 0.48
 
 # power grid
 export PDN_TCL = $(FLOORPLAN_DIR)/scripts/pdn.tcl

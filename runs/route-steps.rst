@@ -318,3 +318,102 @@ row of ``signoff/pending`` had nothing left under it. The worst setup path
 is now ``u_report_in.g_link[1].rob[1]`` to ``u_age_select.candidate_target[32]``,
 and the worst hold path is still the bank write data. The scan inputs 5
 and 8 still have no buffer, since the final stage does not read the ECO.
+
+Banks apart and straps short of the notch: a clean route
+--------------------------------------------------------
+
+Both causes of the last 31 violations were removed in the floorplan. The
+two banks of each column now stand 0.48 um apart (``MACRO_STACK_GAP``), and
+the M7 straps end 2 um short of the notch's south edge, at y = 90.268 um,
+kept off by an M7 obstruction that stands only while the grid is built.
+The run went from the floorplan to the route through make (``make route``
+in a build folder of its own, synthesis taken from the earlier build), at
+eight threads, with the same twelve-pass step list. Its route was paused
+for 5.5 minutes during the first pass while the signoff run of the layout
+above finished, for lack of memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - pass
+     - window, offset, maze iterations, rip-up, guides
+     - violations
+     - time
+   * - 0
+     - 7, 0, 3, every net, followed
+     - 22,403
+     - 21.5 min (5.5 of it paused)
+   * - 1
+     - 5, -5, 3, nets at a violation, followed
+     - 2,473
+     - 17.6 min
+   * - 2
+     - 7, -3, 8, nets at a violation, free
+     - 148
+     - 7.2 min
+   * - 3
+     - 7, -1, 8, nets at a violation, free
+     - 19
+     - 1.1 min
+   * - 4 to 8
+     - as in the list
+     - 2, 1, 1, 1, 0
+     - 0.8 min together
+
+The router stopped after pass 8 with no violation::
+
+    route steps: 9 run, 0 violations
+
+The route stage took 49.6 minutes and peaked at 34.6 GB. Global routing
+had no overflow (M2 59.2%, M3 63.8% used), and setup at global route was
+-0.3 ps at SS with 52,191 cells.
+
+ECO on the clean route
+----------------------
+
+``make eco`` repairs on the extracted routed database and routes the
+changed nets again. On the clean route its repair met both corners::
+
+    eco: timing before
+    worst slack max -82.24
+    worst slack min -4.11
+    [INFO RSZ-0038] Inserted 41 buffers in 27 nets.        (slew)
+    final |  ...  |    6.052 | ...                          (setup, 248 cells resized, 194 of them to a faster Vt)
+    [INFO RSZ-0032] Inserted 128 hold buffers.
+    eco: 185 cells added, 1074 nets to route again
+
+Three attempts at routing only the changed nets failed, and each taught
+something:
+
+1. The incremental pass counted 1,342,068 violations by 30% of the block,
+   like the attempt on the earlier route, and was stopped. The cause is the
+   extraction that the ECO ran in the same session before the edits.
+   Extraction rewrites every net's wire in its own order and drops the
+   router's patch shapes. On a routed example design, the DEF's nets
+   shrank from 7,269 to 2,795 lines across ``extract_parasitics``, with
+   lines such as ``NEW M2 ( 3069 3825 ) RECT ( -23 -9 0 9 )`` gone. The
+   router then read every net as broken. Extraction now runs in a session
+   of its own (``flow/scripts/eco_extract.tcl``) that writes only the SPEF,
+   and the ECO writes its database before any extraction.
+2. With that, the incremental pass ended at 4,858 violations in 10.5
+   minutes, and the first pass at the violations stopped at 20%::
+
+       [ERROR DRT-1231] Pin u_dep_matrix.g_column\[36\].column\[44\]$_DFF_P_/SE does not have access point
+
+   The register was not resized and its scan enable net was not among the
+   changed ones.
+3. With that net routed again from its guides as well, the same pass
+   stopped at 50% on another register's scan enable pin that the edits
+   had not touched::
+
+       [ERROR DRT-1231] Pin u_csr.g_counter\[0\].count\[17\]$_SDFF_PP0_/SE does not have access point
+
+   No register changed its master in the repair (the repair was run again
+   and every register's master compared). The likely cause is the new and
+   moved cells beside such pins, which change the access patterns that the
+   router chooses for a row of cells. That was not traced further.
+
+Each attempt costs about 25 minutes and found one more pin, so the ECO now
+routes every signal net again from its guides with the route stage's step
+list, after the repair and the incremental global route.

@@ -276,7 +276,7 @@ Runs
      - 281 cells added
    * - gated clock subtrees at default spacing, twelve router passes, to GDS
        and signoff (Detailed route pass by pass, gated clock subtrees)
-     - this route's commit, global route of 6d9f3ea
+     - 255b5ff, global route of 6d9f3ea's build
      - signoff, SIGNOFF FAIL (stale ``drc`` row), 23 passed
      - -32.5 (SS, func, signoff)
      - -309.7
@@ -285,6 +285,27 @@ Runs
      - 31 router violations, all at fixed geometry; ``drc`` passes; 1 LVS
        short
      - 60.0% of the L
+   * - banks 0.48 um apart and M7 straps 2 um short of the notch, floorplan
+       to detailed route (Detailed route pass by pass, banks apart)
+     - flow of this record's commit, build of its own
+     - detailed route
+     - -0.3 (SS, global route)
+     - -0.3
+     - met at global route
+     - 0
+     - 0 router violations after 9 passes
+     - 59.4% of the L at global route
+   * - ECO on that route, only the changed nets routed again, three attempts
+       (same record, ECO on the clean route)
+     - same
+     - ECO, stopped: 1,342,068 violations (extraction in the same session),
+       then DRT-1231 twice
+     - +6.1 (SS, after repair, before rerouting)
+     - 0
+     - +5.0 ps at FF (after repair)
+     - 0
+     - not read
+     - 185 cells added
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -14,9 +14,6 @@ proc report_slack {label} {
 }
 
 # extracted wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_drt.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
@@ -96,40 +93,36 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# rip up the nets whose pins changed or moved
+# Every signal net is routed again from its guides, the changed nets from new
+# ones. Routed only where the edits were, the router met pins without an
+# access point (DRT-1231) beside the new cells, on nets that the edits had
+# not touched, one more in each attempt.
 set pins_after [net_pins]
-set ripped 0
+set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    incr changed
+  }
+}
+set ripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr ripped
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $ripped nets to route again"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $changed nets changed, $ripped nets to route again"
 
 global_route -end_incremental
 
-# the new nets
-# The stock schedule would run three passes that route only nets without
-# wires, each over the whole block, and then passes over the violations that
-# the route already had. One pass is run here.
+# the route stage's passes
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-set start [clock seconds]
-drt::step_dr 7 0 3 8 0 8 0.95 3 1
-puts "eco: route step, [drt::detailed_route_num_drvs] violations after [expr {[clock seconds] - $start}] s"
-drt::step_end
+source [file join [file dirname [info script]] route_steps.tcl]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
-}
-report_slack after
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
+# The final stage extracts the routed database again and reports its timing.
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 puts "eco done"

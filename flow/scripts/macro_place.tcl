@@ -42,12 +42,16 @@ proc snap {value} {
   return [expr {($value / 48) * 48}]
 }
 
+# A bank's rd_out[0] lies 48 nm above its lower edge, too close to the M4
+# obstruction of a bank abutted below it, so stacked banks stand apart.
+set stack_gap [snap [expr {round($::env(MACRO_STACK_GAP) * $dbu)}]]
+
 # Banks 0 to 3 stand west of the notch, their pins facing east. Banks 0 and 1
 # (registers 0 to 15) are the top row, the near column holds banks 0 and 2.
 set near_x [snap [expr {$notch_x - $edge_space - $strip - $short}]]
 set far_x [snap [expr {$near_x - $channel - $short}]]
 set top_y [snap [expr {$core_top - $long}]]
-set bottom_y [snap [expr {$top_y - $long}]]
+set bottom_y [snap [expr {$top_y - $long - $stack_gap}]]
 set west_group [list 0 $near_x $top_y 1 $far_x $top_y 2 $near_x $bottom_y 3 $far_x $bottom_y]
 
 # Banks 4 to 7 stand south of the notch, upright with their pins facing west.
@@ -58,7 +62,7 @@ set west_group [list 0 $near_x $top_y 1 $far_x $top_y 2 $near_x $bottom_y 3 $far
 set east_x [snap [expr {$core_right - $short}]]
 set west_x [snap [expr {$east_x - $channel - $short}]]
 set upper_y [snap [expr {$notch_y - $edge_space - $strip - $long}]]
-set lower_y [snap [expr {$upper_y - $long}]]
+set lower_y [snap [expr {$upper_y - $long - $stack_gap}]]
 set south_group [list 4 $west_x $upper_y 5 $west_x $lower_y 6 $east_x $upper_y 7 $east_x $lower_y]
 
 foreach {number x y} $west_group {

@@ -46,3 +46,13 @@ foreach inst [$block getInsts] {
   }
   lappend ::pin_edge_blockages [odb::dbObstruction_create $block $m5 {*}$edge]
 }
+
+# M7 straps end 2 um short of the notch's south edge. Ended at the edge, they
+# stopped 72 nm short of the rename pins on M7, and the router could reach
+# no pin that stood over or beside a strap.
+source [file join [file dirname [info script]] outline.tcl]
+lassign [l_outline] die_width die_height notch_x notch_y
+set m7 [[ord::get_db_tech] findLayer M7]
+set strap_keep_out [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+lappend ::pin_edge_blockages [odb::dbObstruction_create $block $m7 \
+  $notch_x [expr {$notch_y - $strap_keep_out}] $die_width $notch_y]
