@@ -10,11 +10,11 @@ and its floorplan, clocks and budgets in "Pheasant-BRU implementation plan".
 Widths and pin counts here are for ``NUM_TAGS`` = 80.
 
 The block is not signed off. The measured figures in this document come from
-the signoff run on the layout of commit 16fc982 (release 1.0), and from the
-project's own reports on the database of that run. The detailed route of
-that layout ran two passes and left 5,585 violations over the dependency
-matrix, so its timing, power and drop figures describe an unfinished layout.
-The README lists what is open.
+the signoff run on the layout of commit 01ec587, and from the project's own
+reports on the database of that run. Its detailed route is clean, and its
+misses are eight setup endpoints (-39.6 ps at SS), three hold endpoints
+(-15.8 ps at FF), three pins over the slew limit at SS and two register
+clock pins over the clock slew limit at TT. The README lists what is open.
 
 Views
 -----
@@ -262,27 +262,27 @@ that connect to ports arrive within the skew below of that mean.
      - skew of the port registers
    * - ``core_clk``
      - SS
-     - 395.4 ps
+     - 389.5 ps
      - 3,636
-     - 46.1 ps (earliest 349.2 ps)
+     - 43.7 ps (earliest 345.8 ps)
    * - ``core_clk``
      - FF
-     - 232.5 ps
+     - 228.2 ps
      - 3,636
-     - 37.7 ps (latest 270.3 ps)
+     - 32.5 ps (latest 260.6 ps)
    * - ``reg_clk``
      - SS
-     - 104.1 ps
+     - 104.4 ps
      - 46
-     - 0.7 ps
+     - 1.0 ps
    * - ``reg_clk``
      - FF
-     - 57.5 ps
+     - 57.7 ps
      - 46
-     - 0.7 ps
+     - 1.0 ps
 
 These are the clock figures of the signoff run on the layout of commit
-16fc982, in ``func`` with on-chip variation, on that unfinished route. The
+01ec587, in ``func`` with on-chip variation. The
 skew is the largest difference between a port register's arrival and the
 mean. The timing models carry the insertion delay of their corner as their
 clock tree path arcs.
@@ -485,9 +485,7 @@ edges, the compare and select against the recovery in progress is a
 single-cycle loop, and the kill mask fans out to the matrix and to ten
 130-bit queue ports along the west edge. Their worst slack at SS in ``func``
 is given below, from ``make report-critical-paths`` on the database, constraints
-and SPEF of the signoff run on the layout of commit 16fc982. That layout is
-not signed off, since its detailed route still has violations, and the
-negative slacks come from that unfinished route.
+and SPEF of the signoff run on the layout of commit 01ec587.
 
 .. list-table::
    :header-rows: 1
@@ -499,33 +497,34 @@ negative slacks come from that unfinished route.
      - SLVT cells
    * - snapshot read
      - the eight banks to the restore registers
-     - +837.9 ps
-     - 0% of 102
+     - +859.8 ps
+     - 0% of 103
    * - snapshot to the rename port
      - restore registers to ``rn_restore_map``
-     - +512.4 ps
+     - +498.2 ps
      - 0% of 300
    * - recovery compare and select
      - candidate and recovery ROB positions to the recovery registers
-     - +429.8 ps
-     - 3.3% of 304
+     - +366.1 ps
+     - 3.2% of 278
    * - kill mask to the queue ports
      - recovery select and matrix columns to the ten queue ports
-     - -36.2 ps
-     - 25.1% of 509
+     - -39.6 ps
+     - 25.1% of 407
    * - kill mask to the matrix
      - recovery select and matrix columns to the kill vector
-     - +377.5 ps
-     - 32.3% of 863
+     - +368.8 ps
+     - 35.1% of 791
 
 The SLVT share is counted over the cells of the worst path to each of the
 100 worst endpoints of a row (80 for the kill vector). Over all rows it is
-18.3% of 1,799 cells, against 5.2% of the whole routed netlist and the limit
-of 28%. The worst path of the block is the kill mask's, into the clear gate
-of queue 9. Toward the queue ports, queues 0, 5, 8 and 9 miss by 0.9 to
-36.2 ps and the other six meet with 4.5 to 15.3 ps. The same slacks stand in signoff's
-own timing report of that run. The snapshot read rests on the banks' typical view and is therefore an
-estimate.
+19.5% of 1,683 cells, against 5.3% of the whole routed netlist and the limit
+of 28%. The worst path of the block is the kill mask's, from
+``recovery_select[51]`` into the clear gate of queue 9. Toward the queue
+ports, queues 0 to 4, 8 and 9 miss by 29.6 to 39.6 ps and queues 5 to 7
+meet with 2.4 to 7.2 ps. The same worst slack stands in signoff's own
+timing report of that run. The snapshot read rests on the banks' typical
+view and is therefore an estimate.
 
 Supplies and drop
 -----------------
@@ -567,16 +566,16 @@ active bank counted at 3 mW, is:
      - share left to the parent
      - worst place
    * - ``VDD``
-     - 1.20% (8.41 mV)
+     - 1.20% (8.37 mV)
      - 1.30%
      - bank 0 (74.456, 141.984)
    * - ``VSS``
-     - 1.33% (9.33 mV)
-     - 1.17%
-     - bank 7 (144.536, 42.240)
+     - 1.34% (9.35 mV)
+     - 1.16%
+     - bank 7 (144.536, 41.760)
 
-These figures come from the signoff run on the layout of commit 16fc982, on
-its unfinished route, with the power of the workload below. The parent's drop
+These figures come from the signoff run on the layout of commit 01ec587,
+with the power of the workload below. The parent's drop
 at the feed points must stay within the share left on each rail. Both figures
 are estimates, because the banks' currents rest on their typical view and on
 the 3 mW per active bank.
@@ -585,7 +584,7 @@ Power
 -----
 
 The power of the block on the bench workload, from the signoff run on the
-layout of commit 16fc982 (unfinished route), is given below. It is computed
+layout of commit 01ec587, is given below. It is computed
 at TT (0.7 V, 25 C) in ``func``, with the activity of the bench's workload
 test from 198 ns to 2,698 ns (2,000 ``core_clk`` cycles). The activity comes
 from a simulation without cell delays, so glitch power is left out.
@@ -598,7 +597,7 @@ from a simulation without cell delays, so glitch power is left out.
      - power
      - basis
    * - clock network
-     - 14.7 mW
+     - 14.9 mW
      - cell libraries at TT
    * - sequential cells
      - 10.2 mW
@@ -611,11 +610,11 @@ from a simulation without cell delays, so glitch power is left out.
      - estimate: 18.3 mW from the banks' typical view and 24.0 mW from the
        3 mW counted for each of the eight banks
    * - total
-     - 70.7 mW
+     - 70.9 mW
      - estimate, because it includes the banks
 
-Over the window the block takes 176.8 nJ. The cells other than the banks
-take 28.5 mW, which rests on the kit's libraries alone.
+Over the window the block takes 177.2 nJ. The cells other than the banks
+take 28.6 mW, which rests on the kit's libraries alone.
 
 Estimates
 ---------

@@ -428,6 +428,10 @@ delay and its subtree, and the enable's path must absorb that. The routed
 database of commit 523b140, built without the gate copies, read 347 to 477 ps
 at the registers (129 ps of skew). With the copies, the routed database of
 commit 7c76de6 read 356 to 446 ps (90 ps of skew), and the layout of
-commit 16fc982, with the same tree, reads the same. The tree still misses
-both targets, while its clock slew at TT is 55.2 ps in signoff's run on that
-layout.
+commit 16fc982, with the same tree, read the same. With the gated subtrees
+routed at default spacing, the layout of commit 255b5ff read 357 to 447 ps
+(90 ps of skew) and passed the clock slew limit. The layout of commit
+01ec587, whose placement moved with the banks, reads 329 to 445 ps at SS
+(116 ps of skew) and 192 to 264 ps at FF, and two register clock pins of
+matrix column 5 reach 64.4 ps of slew at TT in signoff's run. The tree misses
+both targets and the slew limit on that layout.

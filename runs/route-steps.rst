@@ -417,3 +417,100 @@ something:
 Each attempt costs about 25 minutes and found one more pin, so the ECO now
 routes every signal net again from its guides with the route stage's step
 list, after the repair and the incremental global route.
+
+That route, of all 53,063 signal nets with the repaired netlist, went as
+the route stage's had:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - pass
+     - route stage
+     - ECO
+   * - 0
+     - 22,403
+     - 22,846 (13.6 min)
+   * - 1
+     - 2,473
+     - 2,637 (18.1 min)
+   * - 2
+     - 148
+     - 109 (6.5 min)
+   * - 3
+     - 19
+     - 2
+   * - 8 (last)
+     - 0
+     - 0
+
+The ECO stage took 45 minutes (extraction, repair, 40 minutes of routing)
+and peaked at 35.3 GB. The new wires moved the slacks that the repair had
+met on the old ones. The final stage's report, with the extracted wires of
+the new route, reads::
+
+    slow setup worst -39.6 ps
+    slow hold worst -13.2 ps
+    fast hold worst -15.8 ps
+    cells 52558 (LVT 21724, RVT 28025, SLVT 2801, macros 8), buffers 14813
+
+against -0.3 ps of setup at global route and -82.2 ps of setup and -4.1 ps
+of hold on the extracted route before the ECO. The slew repair held: 3 pins
+stay over 320 ps at SS, and none at TT or FF. A second round would repair
+again on these wires and route again, which moves the slacks once more. An
+ECO that leaves the other nets' wires in place, as the first attempts
+meant to, is what closes this, once the pins without access points are
+understood.
+
+Signoff on the clean route after the ECO
+----------------------------------------
+
+``make signoff`` on this layout (the flow of commit 01ec587) gave::
+
+    SIGNOFF FAIL pheasant_bru (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - gated rule cleared, 12 passes (255b5ff)
+     - banks apart, ECO (01ec587)
+   * - router violations
+     - 31
+     - 0, and 0 in the ECO's route
+   * - signoff ``routing``, ``drc``, ``lvs``
+     - 31 markers and 1 short; pass; 1 short
+     - pass, pass, pass
+   * - setup at SS in ``func``
+     - -32.5 ps, 20 endpoints
+     - -39.6 ps, 8 endpoints (TNS -242.9 ps)
+   * - hold at FF
+     - -5.6 ps, 16 endpoints
+     - -15.8 ps, 3 endpoints (TNS -34.0 ps)
+   * - pins over 320 ps of slew at SS, TT, FF
+     - 148, 6, 6
+     - 3, 0, 0
+   * - scan inputs without a buffer
+     - 2
+     - none
+   * - clock slew at TT (at most 60 ps)
+     - pass
+     - 64.4 ps on 2 register clock pins
+   * - ``core_clk`` skew at SS (own clock report)
+     - 90.0 ps
+     - 116.3 ps (328.8 to 445.2 ps)
+   * - IR drop, power
+     - 1.33%, 70.9 mW
+     - 1.34%, 70.9 mW
+   * - cells after route, SLVT share
+     - 52,421, 5.2%
+     - 52,550, 5.3%
+
+The clock slew item had no row in ``signoff/pending``, so the verdict is
+FAIL rather than OPEN; the row was added after the run. The worst setup
+path is the kill mask from ``recovery_select[51]`` into queue 9's clear
+gate, and the worst hold path the scan link from ``take_live[21]`` to
+``take_live[76]``. The project's own checks (utilization 60.0% of the L,
+SLVT share, floorplan and pin sides, scan shift through all sixteen
+chains, the reset simulation, the clock report) and the views passed on it.

@@ -287,7 +287,7 @@ Runs
      - 60.0% of the L
    * - banks 0.48 um apart and M7 straps 2 um short of the notch, floorplan
        to detailed route (Detailed route pass by pass, banks apart)
-     - flow of this record's commit, build of its own
+     - 01ec587, build of its own
      - detailed route
      - -0.3 (SS, global route)
      - -0.3
@@ -297,7 +297,7 @@ Runs
      - 59.4% of the L at global route
    * - ECO on that route, only the changed nets routed again, three attempts
        (same record, ECO on the clean route)
-     - same
+     - 01ec587 flow, earlier ECO scripts
      - ECO, stopped: 1,342,068 violations (extraction in the same session),
        then DRT-1231 twice
      - +6.1 (SS, after repair, before rerouting)
@@ -306,6 +306,16 @@ Runs
      - 0
      - not read
      - 185 cells added
+   * - ECO routing every signal net again, to GDS and signoff (Detailed
+       route pass by pass, signoff on the clean route after the ECO)
+     - 01ec587
+     - signoff, SIGNOFF FAIL (clock slew without a row), 25 passed
+     - -39.6 (SS, func, signoff)
+     - -242.9
+     - -15.8 ps at FF (3 endpoints)
+     - 0
+     - 0 router violations; ``routing``, ``drc`` and ``lvs`` pass
+     - 60.0% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -9,23 +9,25 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![routed block of commit 16fc982: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
+![routed block of commit 01ec587: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
 
 The routing layers of the same layout are drawn in `runs/detailed-route.png`.
 
-The block is **not signed off**. `make signoff` takes it from RTL to GDS and
-through the full `signoff run`, whose figures are recorded in
-`runs/signoff.csv`. On the layout of commit 16fc982 the verdict is SIGNOFF
-OPEN, and every failing check is listed with its figure in `signoff/pending`.
-The detailed router runs two passes, the second only at the violations, and
-leaves 5,585 violations over the dependency matrix. The shorts, spacing and
-timing misses below come from that unfinished route. Release 1.0 is made
-from this layout (section Release 1.0).
+The block is **not signed off**. `make signoff` takes it from RTL to GDS,
+through the ECO stage, and runs the full `signoff run`, whose figures are
+recorded in `runs/signoff.csv`. On the layout of commit 01ec587 the detailed
+route is clean, and DRC, LVS, routing, IR drop and 21 further checks pass.
+The misses are few: eight setup endpoints at SS (-39.6 ps), three hold
+endpoints (-15.8 ps at FF), three pins over the slew limit at SS and two
+register clock pins over the clock slew limit at TT (64.4 ps). Each stands
+in `signoff/pending` with its figure. Release 1.0 was made from an earlier
+layout (section Release 1.0).
 
 ## Targets and results
 
 Figures marked "signoff" come from the full signoff run on the layout of
-commit 16fc982 (flow to GDS at eight threads), the others from the runs named.
+commit 01ec587 (flow to GDS with the ECO stage, at eight threads), the
+others from the runs named.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -34,17 +36,18 @@ commit 16fc982 (flow to GDS at eight threads), the others from the runs named.
 | reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
 | checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
 | size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.0% routed now | 262ef59 (freeze), 16fc982 (own check) |
-| SLVT share | at most 28% | 5.2% of 52,421 cells | 16fc982, own check on the routed netlist |
-| setup at SS with OCV | met in both modes | `func` -36.2 ps (TNS -325.2 ps, 24 endpoints), `shift` +490.6 ps | signoff |
-| hold at FF | met | -13.2 ps in `func` and `shift` (TNS -218.8 ps, 71 endpoints); +13.6 ps at SS | signoff |
-| static IR drop | at most 2.5% per rail | 1.33% (9.3 mV), banks at 3 mW each | signoff |
-| power | not specified | 70.7 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
-| clock slew at TT | at most 60 ps | 55.2 ps | signoff |
-| `core_clk` skew at the registers | 80 ps at SS (plan) | 89.7 ps (356.2 to 445.9 ps) | 16fc982, own clock report |
-| DRC | clean | 483 deck violations beyond a stock block's markers | signoff |
-| LVS | clean | 496 shorts | signoff |
-| router violations | none | 5,585 after the second pass (34,223 after the first) | 16fc982, runs/route-steps.rst |
+| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.0% routed now | 262ef59 (freeze), 01ec587 (own check) |
+| SLVT share | at most 28% | 5.3% of 52,550 cells | 01ec587, own check on the routed netlist |
+| setup at SS with OCV | met in both modes | `func` -39.6 ps (TNS -242.9 ps, 8 endpoints, the kill mask into queue 9's clear gate), `shift` +486.3 ps | signoff |
+| hold at SS, TT and FF | met | -15.8 ps at FF, -14.1 ps at TT, -13.2 ps at SS, in `func` and `shift` (3 endpoints, the worst a scan link in the matrix) | signoff |
+| signal slew | at most 320 ps | 3 pins over at SS (worst 332.5 ps), none at TT and FF | signoff |
+| static IR drop | at most 2.5% per rail | 1.34% (9.35 mV), banks at 3 mW each | signoff |
+| power | not specified | 70.9 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
+| clock slew at TT | at most 60 ps | 64.4 ps on 2 of 11,753 register clock pins | signoff |
+| `core_clk` skew at the registers | 80 ps at SS (plan) | 116.3 ps (328.8 to 445.2 ps) | 01ec587, own clock report |
+| DRC | clean | no class beyond a stock block's | signoff |
+| LVS | clean | clean | signoff |
+| router violations | none | none, in the route stage and in the ECO's route | 01ec587, runs/route-steps.rst |
 | mutants caught | 85% general, 70% control | 93.3%, 90% | signoff |
 | coverage | 90% lines and branches | 100%, 100% | signoff |
 
@@ -72,25 +75,38 @@ Closed:
   reference, the abstract cut to the L, and a clock skew and insertion delay
   report
 - the hand-off views, built from the routed database by `make views`
+- a clean detailed route. The gated clock subtrees are routed at default
+  spacing, the stacked banks stand apart, and the M7 straps end short of
+  the notch's rename pins, so that the router ends with no violation, and
+  signoff's routing, DRC and LVS checks pass (runs/route-steps.rst)
+- the ECO stage, in the chain ahead of the final stage: extraction in a
+  session of its own, repair of setup, hold and slew, buffers on the scan
+  inputs, and a new route of every signal net
 
 Open:
-- detailed routing: the router's first pass leaves 34,223 violations over
-  the dependency matrix, and a second pass that rips up only the nets at a
-  violation brings them to 5,585 in 90 minutes (runs/route-steps.rst). More
-  such passes are the next step. Until the route is clean, routing, DRC,
-  LVS, slack and signal slew stay open in `signoff/pending`.
-- the ECO stage (`make eco`) adds the scan input buffers and repairs setup
-  and hold on the extracted routed database (-36.2 to +1.7 ps and -13.2 to
-  +5.0 ps before rerouting), then routes the changed nets in one incremental
-  pass. That pass was killed for lack of memory at about a quarter of its
-  run, and run again alone it counted millions of violations before it was
-  stopped at 90%, so the final stage does not read the ECO's result yet
-  (runs/route-steps.rst).
-- skew at the registers is 89.7 ps at SS against the plan's 80 ps, and
-  insertion delay 445.9 ps against 400 ps
+- timing after the ECO. Its repair met both corners on the extracted route
+  (+6.1 ps of setup, +5.0 ps of hold), and its new route of every net moved
+  the slacks to -39.6 ps of setup (the kill mask into seven of the ten
+  queue ports' clear gates) and -15.8 ps of hold (three endpoints, the worst a scan link in the
+  matrix). An ECO
+  that routes only the changed nets stopped on pins without an access point
+  (DRT-1231) beside the new cells, and is the way to close these without
+  moving the rest (runs/route-steps.rst).
+- slew over 320 ps on 3 pins at SS, and clock slew of 64.4 ps at TT on two
+  register clock pins of a matrix column
+- skew at the registers is 116.3 ps at SS against the plan's 80 ps, and
+  insertion delay 445.2 ps against 400 ps
 
 Open items with their figures are listed in `signoff/pending`. The records
 of the runs, and the table of them, are in `runs/`.
+
+The layout of commit 01ec587 was made by make, from the floorplan to the
+signoff run, in a build folder that started with only the synthesis of the
+earlier build, whose inputs are the same. Its route stage was paused for 5.5
+minutes, for lack of memory, while another signoff run finished. The
+verdict of that `make signoff` was SIGNOFF FAIL with 25 checks passed,
+because the clock slew at TT failed without a row in `signoff/pending`; the
+row has been added since, and slack and electrical were open.
 
 ## Release 1.0
 
@@ -129,9 +145,9 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make bench` | `signoff run` on the bench, mutants and coverage |
 | `make place` | setup, synthesis, floorplan and placement |
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
-| `make route` | detailed route, two passes (`flow/scripts/route_steps.tcl`) |
-| `make final` | fill, extraction, the final report and GDS |
-| `make eco` | repair on the extracted routed database, buffers on the scan inputs, and the changed nets routed again, into `5_2_eco.odb` (not yet read by `make final`) |
+| `make route` | detailed route: the gated clock subtrees at default spacing, then up to twelve passes (`flow/scripts/route_steps.tcl`) |
+| `make final` | the ECO stage, then fill, extraction, the final report and GDS |
+| `make eco` | extraction of the routed database, repair of setup, hold and slew on it, buffers on the scan inputs, and a new route of every signal net with the route stage's passes; its result is what `make final` reads |
 | `make signoff` | the flow to GDS, the full `signoff run` with its figures recorded in `runs/signoff.csv`, the project's own checks of the routed design and the views |
 | `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
 | `make report-critical-paths` | slack at SS of the plan's three critical paths, with their SLVT share (`CRITICAL_ODB`, `CRITICAL_SDC`, `CRITICAL_SPEF`) |
