@@ -507,8 +507,13 @@ Signoff on the clean route after the ECO
      - 52,421, 5.2%
      - 52,550, 5.3%
 
-The clock slew item had no row in ``signoff/pending``, so the verdict is
-FAIL rather than OPEN; the row was added after the run. The worst setup
+The clock slew item had no row in ``signoff/pending``, so the verdict was
+FAIL rather than OPEN. With the row added, ``signoff run --record`` on the
+same database gave::
+
+    SIGNOFF OPEN pheasant_bru (not signed off): 25 passed; open: slack, clocks, electrical
+
+and wrote the same figures. The worst setup
 path is the kill mask from ``recovery_select[51]`` into queue 9's clear
 gate, and the worst hold path the scan link from ``take_live[21]`` to
 ``take_live[76]``. The project's own checks (utilization 60.0% of the L,

@@ -309,7 +309,8 @@ Runs
    * - ECO routing every signal net again, to GDS and signoff (Detailed
        route pass by pass, signoff on the clean route after the ECO)
      - 01ec587
-     - signoff, SIGNOFF FAIL (clock slew without a row), 25 passed
+     - signoff, SIGNOFF FAIL (clock slew without a row), then OPEN with the
+       row, 25 passed
      - -39.6 (SS, func, signoff)
      - -242.9
      - -15.8 ps at FF (3 endpoints)

@@ -105,8 +105,10 @@ signoff run, in a build folder that started with only the synthesis of the
 earlier build, whose inputs are the same. Its route stage was paused for 5.5
 minutes, for lack of memory, while another signoff run finished. The
 verdict of that `make signoff` was SIGNOFF FAIL with 25 checks passed,
-because the clock slew at TT failed without a row in `signoff/pending`; the
-row has been added since, and slack and electrical were open.
+because the clock slew at TT failed without a row in `signoff/pending`.
+With the row added, `signoff run signoff/pheasant_bru.toml --record` on the
+same database gave SIGNOFF OPEN with 25 checks passed (open: slack, clocks,
+electrical) and the same figures in `runs/signoff.csv`.
 
 ## Release 1.0
 
