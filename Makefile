@@ -37,7 +37,7 @@ ROUTE_INPUTS := flow/route.mk flow/scripts/route_pre.tcl flow/scripts/route_step
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
-ECO_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/route_steps.tcl
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_round.sh eco_extract.tcl eco_repair.tcl eco_route.tcl route_steps.tcl)
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
 	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*.tcl))
@@ -112,18 +112,22 @@ route: grt
 		$(RESULTS)/5_2_route_drt.odb)
 	@grep '^route step' $(LOGS)/5_2_route.log
 
-# Repair on the extracted routed database, with buffers on the scan inputs,
-# then the changed nets routed again. Its result replaces 5_2_route.odb, which
+# Two ECO rounds on the routed database (flow/scripts/eco_round.sh): each
+# repairs on the extracted wires, with buffers on the scan inputs in the
+# first, then routes the changed nets and their neighbours again around the
+# other nets' wires. The second round's result replaces 5_2_route.odb, which
 # the final stage reads.
+ECO_ENV := FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES) NUM_TAGS=$(NUM_TAGS) DONT_USE_CELLS='$(DONT_USE)' RESULTS=$(RESULTS) LOGS=$(LOGS)
 eco: route
 	$(call stage,eco,route,$(ECO_SCRIPTS),\
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
-		grep -q '^eco extract done' $(LOGS)/5_2_eco_extract.log && \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
-		grep -q '^eco done' $(LOGS)/5_2_eco.log && \
+		env $(ECO_ENV) flow/scripts/eco_round.sh 1 5_2_route_drt.odb && \
+		env $(ECO_ENV) flow/scripts/eco_round.sh 2 5_2_eco1.odb && \
+		cp $(RESULTS)/5_2_eco2.odb $(RESULTS)/5_2_eco.odb && \
 		cp $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_route.odb,\
 		$(RESULTS)/5_2_eco.odb)
-	@grep '^eco: \|^route step' $(LOGS)/5_2_eco.log
+	@grep -h '^eco: \|^route step' $(LOGS)/5_2_eco1_repair.log $(LOGS)/5_2_eco1_route_*.log \
+		$(LOGS)/5_2_eco2_repair.log $(LOGS)/5_2_eco2_route_*.log 2>/dev/null || true
 
 # filler cells, extraction, the final report and the GDS
 final: eco

@@ -22,7 +22,12 @@ set steps [list \
   [list 7 -5 8 [expr {8 * $shape}] [expr {2 * $marker}] [expr {10 * $shape}] 0.95 0 0] \
 ]
 
+# A caller that has run its own first pass starts later in the list.
 set index 0
+if {[info exists ::route_steps_from]} {
+  set steps [lrange $steps $::route_steps_from end]
+  set index $::route_steps_from
+}
 foreach step $steps {
   set start [clock seconds]
   drt::step_dr {*}$step

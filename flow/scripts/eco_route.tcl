@@ -1,0 +1,81 @@
+# ECO round, part two: the router on the nets without wires
+# ECO_IN is the repaired database from eco_repair.tcl and ECO_OUT the routed
+# result. ECO_RIP names a file of cells, one a line, at whose pins an earlier
+# attempt met no access point (DRT-1231): the nets of each such cell and of
+# the cells within 3 um of it lose their wires as well. The first pass routes
+# only the nets without wires, around the others' wires; the passes after it
+# are the route stage's passes at the violations.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set extra {}
+if {[file exists $::env(ECO_RIP)]} {
+  set handle [open $::env(ECO_RIP)]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set inst [$block findInst $line]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $line]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: cell $line from $::env(ECO_RIP) not found"
+    }
+    lappend extra $inst
+  }
+  close $handle
+}
+set reach [expr {round(3.0 * $dbu)}]
+set ripped 0
+foreach inst $extra {
+  set box [$inst getBBox]
+  set near {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach &&
+        [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+      lappend near $other
+    }
+  }
+  foreach other $near {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+  }
+}
+set bare 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr bare
+  }
+}
+puts "eco: [llength $extra] cells from earlier attempts, $ripped more nets lose their wires, $bare nets to route"
+
+detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+# ripup mode 3: only the nets without wires, around the others' wires
+set start [clock seconds]
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+puts "route step incremental: [drt::detailed_route_num_drvs] violations after [expr {[clock seconds] - $start}] s"
+if {[drt::detailed_route_num_drvs] > 0} {
+  set ::route_steps_from 1
+  source [file join [file dirname [info script]] route_steps.tcl]
+} else {
+  drt::step_end
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  error "eco: [drt::detailed_route_num_drvs] violations left after the router's passes"
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+puts "eco route done"
