@@ -38,9 +38,10 @@ FINISH_INPUTS := flow/finish.mk flow/scripts/final_pre.tcl flow/scripts/final_po
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_round.sh eco_extract.tcl eco_repair.tcl eco_route.tcl route_steps.tcl)
+GATES_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_gates.tcl
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
-	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS) $(GATES_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 TOOLS := $(shell yosys -V) openroad $(shell openroad -version)
 SETTINGS := NUM_TAGS=$(NUM_TAGS) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(TOOLS)
 
@@ -59,7 +60,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth floorplan place cts grt route eco final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
+.PHONY: all setup synth floorplan place cts grt route eco gates final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
 
 all: final
 
@@ -129,9 +130,22 @@ eco: route
 	@grep -h '^eco: \|^route step' $(LOGS)/5_2_eco1_repair.log $(LOGS)/5_2_eco1_route_*.log \
 		$(LOGS)/5_2_eco2_repair.log $(LOGS)/5_2_eco2_route_*.log 2>/dev/null || true
 
+# Clock gates whose enable is late get their SLVT flavour in place, on the
+# extracted wires of the ECO's route, since repair leaves ICG cells alone.
+gates: eco
+	$(call stage,gates,eco,$(GATES_SCRIPTS),\
+		ECO_IN=5_2_eco.odb ECO_SPEF=5_2_gates_in.spef $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+			RUN_LOG_NAME_STEM=5_2_gates_extract && \
+		grep -q '^eco extract done' $(LOGS)/5_2_gates_extract.log && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_gates.tcl RUN_LOG_NAME_STEM=5_2_gates && \
+		grep -q '^gates done' $(LOGS)/5_2_gates.log && \
+		cp $(RESULTS)/5_2_gates.odb $(RESULTS)/5_2_route.odb,\
+		$(RESULTS)/5_2_gates.odb)
+	@grep '^gates: ' $(LOGS)/5_2_gates.log
+
 # filler cells, extraction, the final report and the GDS
-final: eco
-	$(call stage,final,eco,$(FINISH_INPUTS),\
+final: gates
+	$(call stage,final,gates,$(FINISH_INPUTS),\
 		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,\
 		$(RESULTS)/6_final.gds)
 	@mkdir -p $(PRODUCTS)
