@@ -23,19 +23,33 @@ class CheckError(Exception):
     pass
 
 
-def design_sources(root, netlist, work, flow_home):
+def clock_gate_models(model, masters, work):
+    """Copy the clock gate model to every Vt flavor of it that the netlist uses."""
+    text = pathlib.Path(model).read_text()
+    if not re.search(rf"\bmodule {CLOCK_GATE}\b", text):
+        raise CheckError(f"{model} has no module {CLOCK_GATE}")
+    stem = CLOCK_GATE[:-len("R")]
+    flavors = sorted({CLOCK_GATE} | {master for master in masters if re.fullmatch(rf"{stem}(L|R|SL)", master)})
+    path = work / "clock_gates.v"
+    path.write_text("\n".join(re.sub(rf"\b{CLOCK_GATE}\b", flavor, text) for flavor in flavors))
+    return str(path), set(flavors)
+
+
+def design_sources(root, netlist, work, flow_home, clock_gate_model):
     if not netlist:
         with open(root / "design.json") as handle:
             design = json.load(handle)
-        return [str(root / name) for name in design["files"]], "RTL"
+        return [str(root / name) for name in design["files"]] + [clock_gate_model], "RTL"
 
     text = pathlib.Path(netlist).read_text()
+    masters = simulation.netlist_masters(text)
+    gates, replaced = clock_gate_models(clock_gate_model, masters, work)
     library = work / "cells.v"
-    missing = simulation.write_library(flow_home, simulation.netlist_masters(text), library, replaced={CLOCK_GATE})
+    missing = simulation.write_library(flow_home, masters, library, replaced=replaced)
     missing = [master for master in missing if master != "fakeram7_128x64"]
     if missing:
         raise CheckError(f"no model for {', '.join(missing)}")
-    return [netlist, str(library)], f"netlist {netlist}"
+    return [netlist, str(library), gates], f"netlist {netlist}"
 
 
 def check(args):
@@ -46,8 +60,10 @@ def check(args):
     if args.netlist and not flow_home:
         raise CheckError("FLOW_HOME is not set")
 
-    sources, design = design_sources(root, args.netlist, work, flow_home)
-    sources += [args.ram_model, args.clock_gate_model, args.bench]
+    if not pathlib.Path(args.clock_gate_model).is_file():
+        raise CheckError(f"{args.clock_gate_model} not found")
+    sources, design = design_sources(root, args.netlist, work, flow_home, args.clock_gate_model)
+    sources += [args.ram_model, args.bench]
     for source in sources:
         if not pathlib.Path(source).is_file():
             raise CheckError(f"{source} not found")
