@@ -10,11 +10,11 @@ and its floorplan, clocks and budgets in "Pheasant-BRU implementation plan".
 Widths and pin counts here are for ``NUM_TAGS`` = 80.
 
 The block is not signed off. The measured figures in this document come from
-the signoff run on the layout of commit 01ec587, and from the project's own
-reports on the database of that run. Its detailed route is clean, and its
-misses are eight setup endpoints (-39.6 ps at SS), three hold endpoints
-(-15.8 ps at FF), three pins over the slew limit at SS and two register
-clock pins over the clock slew limit at TT. The README lists what is open.
+the signoff run on the layout of commit d90f6d0, and from the project's own
+reports on the database of that run. Its detailed route is clean, and setup
+and hold are met at every corner in both modes. Its misses are 12 pins over
+the slew limit at SS (4 at TT, 5 at FF) and two register clock pins over the
+clock slew limit at TT. The README lists what is open.
 
 Views
 -----
@@ -262,14 +262,14 @@ that connect to ports arrive within the skew below of that mean.
      - skew of the port registers
    * - ``core_clk``
      - SS
-     - 389.5 ps
+     - 389.7 ps
      - 3,636
-     - 43.7 ps (earliest 345.8 ps)
+     - 43.1 ps (earliest 346.6 ps)
    * - ``core_clk``
      - FF
-     - 228.2 ps
+     - 228.6 ps
      - 3,636
-     - 32.5 ps (latest 260.6 ps)
+     - 27.8 ps (latest 256.4 ps)
    * - ``reg_clk``
      - SS
      - 104.4 ps
@@ -282,7 +282,7 @@ that connect to ports arrive within the skew below of that mean.
      - 1.0 ps
 
 These are the clock figures of the signoff run on the layout of commit
-01ec587, in ``func`` with on-chip variation. The
+d90f6d0, in ``func`` with on-chip variation. The
 skew is the largest difference between a port register's arrival and the
 mean. The timing models carry the insertion delay of their corner as their
 clock tree path arcs.
@@ -485,7 +485,7 @@ edges, the compare and select against the recovery in progress is a
 single-cycle loop, and the kill mask fans out to the matrix and to ten
 130-bit queue ports along the west edge. Their worst slack at SS in ``func``
 is given below, from ``make report-critical-paths`` on the database, constraints
-and SPEF of the signoff run on the layout of commit 01ec587.
+and SPEF of the signoff run on the layout of commit d90f6d0.
 
 .. list-table::
    :header-rows: 1
@@ -497,33 +497,33 @@ and SPEF of the signoff run on the layout of commit 01ec587.
      - SLVT cells
    * - snapshot read
      - the eight banks to the restore registers
-     - +859.8 ps
+     - +859.7 ps
      - 0% of 103
    * - snapshot to the rename port
      - restore registers to ``rn_restore_map``
-     - +498.2 ps
+     - +498.7 ps
      - 0% of 300
    * - recovery compare and select
      - candidate and recovery ROB positions to the recovery registers
-     - +366.1 ps
-     - 3.2% of 278
+     - +362.6 ps
+     - 3.8% of 288
    * - kill mask to the queue ports
      - recovery select and matrix columns to the ten queue ports
-     - -39.6 ps
-     - 25.1% of 407
+     - +22.0 ps
+     - 31.1% of 488
    * - kill mask to the matrix
      - recovery select and matrix columns to the kill vector
-     - +368.8 ps
-     - 35.1% of 791
+     - +388.5 ps
+     - 37.3% of 777
 
 The SLVT share is counted over the cells of the worst path to each of the
 100 worst endpoints of a row (80 for the kill vector). Over all rows it is
-19.5% of 1,683 cells, against 5.3% of the whole routed netlist and the limit
-of 28%. The worst path of the block is the kill mask's, from
-``recovery_select[51]`` into the clear gate of queue 9. Toward the queue
-ports, queues 0 to 4, 8 and 9 miss by 29.6 to 39.6 ps and queues 5 to 7
-meet with 2.4 to 7.2 ps. The same worst slack stands in signoff's own
-timing report of that run. The snapshot read rests on the banks' typical
+21.0% of 1,730 cells, against 5.5% of the whole routed netlist and the limit
+of 28%. Toward the queue ports, the kill mask meets with 22.0 to 40.8 ps,
+the least at queues 4 and 9, whose clear gates are SLVT. The worst path of
+the block in signoff's timing report of that run starts elsewhere, at the
+port ``rn_tag_req`` into a CSR counter (+7.1 ps), and the write of a
+checkpoint into queue 9's clear gate follows at +9.9 ps. The snapshot read rests on the banks' typical
 view and is therefore an estimate.
 
 Supplies and drop
@@ -574,7 +574,7 @@ active bank counted at 3 mW, is:
      - 1.16%
      - bank 7 (144.536, 41.760)
 
-These figures come from the signoff run on the layout of commit 01ec587,
+These figures come from the signoff run on the layout of commit d90f6d0,
 with the power of the workload below. The parent's drop
 at the feed points must stay within the share left on each rail. Both figures
 are estimates, because the banks' currents rest on their typical view and on
@@ -584,7 +584,7 @@ Power
 -----
 
 The power of the block on the bench workload, from the signoff run on the
-layout of commit 01ec587, is given below. It is computed
+layout of commit d90f6d0, is given below. It is computed
 at TT (0.7 V, 25 C) in ``func``, with the activity of the bench's workload
 test from 198 ns to 2,698 ns (2,000 ``core_clk`` cycles). The activity comes
 from a simulation without cell delays, so glitch power is left out.

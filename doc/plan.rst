@@ -433,5 +433,8 @@ routed at default spacing, the layout of commit 255b5ff read 357 to 447 ps
 (90 ps of skew) and passed the clock slew limit. The layout of commit
 01ec587, whose placement moved with the banks, reads 329 to 445 ps at SS
 (116 ps of skew) and 192 to 264 ps at FF, and two register clock pins of
-matrix column 5 reach 64.4 ps of slew at TT in signoff's run. The tree misses
-both targets and the slew limit on that layout.
+matrix column 5 reach 64.4 ps of slew at TT in signoff's run. The layout of
+commit d90f6d0, with the same placement and tree and the ECO in rounds, reads
+330 to 448 ps at SS (118 ps of skew) and 193 to 262 ps at FF, and the same
+two pins reach 63.5 ps at TT. The tree misses both targets and the slew
+limit on these layouts.

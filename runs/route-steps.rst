@@ -519,3 +519,183 @@ gate, and the worst hold path the scan link from ``take_live[21]`` to
 ``take_live[76]``. The project's own checks (utilization 60.0% of the L,
 SLVT share, floorplan and pin sides, scan shift through all sixteen
 chains, the reset simulation, the clock report) and the views passed on it.
+
+ECO in rounds that keep the other wires
+---------------------------------------
+
+The ECO now runs as two rounds (``flow/scripts/eco_round.sh``). Each round
+extracts its input in a session of its own, repairs on those wires, and
+routes again only what the repair touched. Besides the changed nets, the
+nets of every cell within 1.5 um along the row, in the cell's row and the
+rows beside it, of a new, resized or moved cell lose their wires, since the
+earlier attempts stopped on untouched pins beside new cells (DRT-1231).
+Clock nets keep their wires unless their own pins changed. The router's
+first pass then runs in rip-up mode 3, which routes only the nets without
+wires around the others' wires, and the route stage's passes at the
+violations follow. Should the router stop on DRT-1231 again, the script
+clears the nets of every cell within 3 um of that pin and starts the route
+once more, up to four attempts. The first round repairs with 10 ps of setup
+margin and 8 ps of hold margin, the second with 5 ps of each.
+
+The run went from synthesis to the route through make in an empty build
+folder at eight threads, on a machine of the same kind as before. The route
+stage repeated the earlier figures pass for pass (22,403, 2,473, 148, 19, 2,
+1, 1, 1, 0 violations, 44.4 minutes). Both rounds routed at the first
+attempt, and DRT-1231 did not occur. Whether the neighbours' nets have to
+be cleared to avoid it was not tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - round 1
+     - round 2
+   * - setup at SS, extracted input
+     - -82.2 ps (TNS -764.0 ps)
+     - -75.5 ps (TNS -624.2 ps)
+   * - hold, extracted input
+     - -4.1 ps
+     - -11.6 ps
+   * - repair
+     - 71 slew buffers, 383 hold buffers, 326 cells resized (250 by Vt),
+       16 scan-input buffers
+     - 4 slew buffers, 6 hold buffers, 14 cells resized (8 by Vt)
+   * - setup and hold after repair, old wires
+     - +12.8 ps, +8.0 ps
+     - +5.2 ps, +5.9 ps
+   * - cells changed, cells around them
+     - 756, 7,427
+     - 23, 254
+   * - nets routed again
+     - 13,417 of 53,560
+     - 689 of 53,570
+   * - router passes (violations)
+     - 20,860 (15.4 min), 2,121 (18.2 min), 108, 2, 2, 0
+     - 2,753 (10.9 min), 211 (15.0 min), 6, 0
+   * - round time, peak memory
+     - 48 minutes, 33.7 GB
+     - 33 minutes, 33.7 GB
+
+The second round's result, extracted in the same way, reads -17.7 ps of
+setup (TNS -93.1 ps, 8 endpoints) and +5.8 ps of hold, and the final
+stage's report of the routed database gives the same figures. Against the
+earlier ECO, which routed every net again, setup moved from -39.6 ps to
+-17.7 ps and hold from -15.8 ps to +5.8 ps.
+
+Each round's repair is met on its old wires and missed on its new ones.
+Nets that the repair changes have no extracted wires, so the resizer
+estimates them from placement, and the routed nets are slower. The worst
+path after the second round shows where::
+
+    34   64.4   23.9   40.8  710.3 v load_slew19558/Y (BUFx16f_ASAP7_75t_R)
+     2    6.0  109.1  173.8  884.1 ^ _37583_/Y (NAND2x2_ASAP7_75t_SL)
+    ...
+                31.3    1.2 1434.9 ^ u_queue_ports.g_queue[9].u_clear_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                      -65.6 1417.1   library setup time
+                             -17.7   slack (VIOLATED)
+
+It starts at ``u_checkpoint.write_valid``, crosses a 34-load broadcast net
+that the first round's slew repair buffered, and ends at a clear gate whose
+clock arrives 128 ps before the launching register's. The gate is an RVT
+ICGx1 with 65.6 ps of setup time at SS. The flow bars ICG cells from
+synthesis and repair (``DONT_USE_CELLS``), so no round could change it.
+
+Clock gates at SLVT
+-------------------
+
+A stage after the ECO (``make gates``, ``flow/scripts/eco_gates.tcl``)
+extracts the ECO's result and swaps every clock gate whose enable has less
+than 10 ps of setup slack to its SLVT flavour, in place. The flavours of a
+cell share footprint and pins, so no wire changes and the route stays as it
+is. On the ECO's result it swapped the clear gates of queues 0 to 4, 8 and
+9 and the rename clear gate::
+
+    gates: u_queue_ports.g_queue\[9\].u_clear_gate.u_icg ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_SL, enable slack -17.7 ps
+    gates: 8 clock gates swapped to SLVT
+
+and the ECO's own timing then reads +8.7 ps of setup and +5.8 ps of hold.
+
+Signoff on the layouts of the ECO rounds and the clock gates
+------------------------------------------------------------
+
+``make signoff`` ran on both layouts, the first (commit 0d0a09e) without
+the clock gate stage. The second's final report read +8.6 ps of setup and
++5.8 ps of hold, as the clock gate stage had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - every net routed again (01ec587)
+     - ECO rounds (0d0a09e)
+     - clock gates at SLVT (d90f6d0)
+   * - verdict
+     - OPEN, 25 passed
+     - OPEN, 25 passed
+     - FAIL (stale slack row), 25 passed; then OPEN, 26 passed
+   * - setup at SS in ``func``
+     - -39.6 ps, 8 endpoints
+     - -17.7 ps, 8 endpoints (TNS -93.1 ps)
+     - +7.1 ps
+   * - hold at FF, TT, SS
+     - -15.8, -14.1, -13.2 ps
+     - +5.8, +12.5, +20.1 ps
+     - +5.8, +12.5, +19.3 ps
+   * - pins over 320 ps of slew at SS, TT, FF
+     - 3, 0, 0
+     - 12, 4, 5
+     - 12, 4, 5
+   * - clock slew at TT (at most 60 ps)
+     - 64.4 ps on 2 pins
+     - 63.5 ps on 2 pins
+     - 63.5 ps on 2 pins
+   * - ``routing``, ``drc``, ``lvs``
+     - pass
+     - pass
+     - pass
+   * - IR drop, power
+     - 1.34%, 70.9 mW
+     - 1.34%, 70.9 mW
+     - 1.34%, 70.9 mW
+   * - cells after route, SLVT share
+     - 52,550, 5.3%
+     - 52,845, 5.4%
+     - 52,845, 5.5%
+
+The worst setup path of the last layout runs from the port ``rn_tag_req``
+into the CSR counter ``u_csr.g_counter[5].count[31]`` (+7.1 ps), and the
+kill mask into queue 9's clear gate follows at +9.9 ps. Measured from
+``recovery_select``, the plan's kill mask path to the queue ports has
++22.0 ps (``make report-critical-paths`` on the SPEF of the signoff run).
+
+The slews over the limit sit on nets that a round changed, for example the
+35-load net behind the slew buffer ``load_slew19558`` (341.1 ps at FF) and
+the scan output net of ``u_dep_matrix.g_column[1].column[45]`` (365.4 ps at
+SS). The clock slew misses on the leaf net
+``clknet_1_0__leaf_u_dep_matrix.g_column[5].column_clk``, whose BUFx12
+drives 17 registers. An SLVT flavour of that buffer in place took its worst
+slew at SS from 68.1 ps to 65.4 ps on the ECO's extracted wires, which is
+not enough, so it was not made.
+
+The swap brought a master into the routed netlist that the four-state reset
+simulation had no model for, and that check stopped::
+
+    reset x-check: FAIL, no model for ICGx1_ASAP7_75t_SL
+
+``scripts/reset_xcheck.py`` now gives the project's clock gate model to
+every Vt flavour of the gate that the netlist uses, and the check passed on
+the routed netlist. Its self-test on the RTL still reports the missing
+reset term. ``make own-final views`` then passed on the database: utilization
+60.2% of the L, SLVT share 5.5% of 52,845 cells, the floorplan and pin
+checks, scan shift through all sixteen chains, the reset simulation, and the
+clock report (``core_clk`` 329.8 to 447.7 ps at SS, 118.0 ps of skew; 192.8
+to 261.8 ps at FF).
+
+With the slack row removed from ``signoff/pending``, ``signoff run
+signoff/pheasant_bru.toml --record`` on the same database gave::
+
+    SIGNOFF OPEN pheasant_bru (not signed off): 26 passed; open: clocks, electrical
+
+and the figures in ``runs/signoff.csv``.

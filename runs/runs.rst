@@ -317,6 +317,30 @@ Runs
      - 0
      - 0 router violations; ``routing``, ``drc`` and ``lvs`` pass
      - 60.0% of the L
+   * - ECO in two rounds that keep the other nets' wires, from an empty
+       build folder, to GDS and signoff (Detailed route pass by pass, ECO in
+       rounds that keep the other wires)
+     - 0d0a09e
+     - signoff, SIGNOFF OPEN, 25 passed, open: slack, clocks, electrical
+     - -17.7 (SS, func, signoff)
+     - -93.1
+     - +5.8 ps at FF, met
+     - 0
+     - 0 router violations in the route stage and in both rounds;
+       ``routing``, ``drc`` and ``lvs`` pass
+     - 59.7% of the L
+   * - late clock gates at SLVT in place, to GDS and signoff (same record,
+       Clock gates at SLVT)
+     - d90f6d0
+     - signoff, SIGNOFF FAIL (the slack row had nothing under it), then
+       SIGNOFF OPEN with the row removed, 26 passed, open: clocks,
+       electrical
+     - +7.1 (SS, func, signoff)
+     - 0
+     - +5.8 ps at FF, met
+     - 0
+     - as above; ``routing``, ``drc`` and ``lvs`` pass
+     - 59.7% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -9,25 +9,25 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![routed block of commit 01ec587: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
+![routed block of commit d90f6d0: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
 
 The routing layers of the same layout are drawn in `runs/detailed-route.png`.
 
 The block is **not signed off**. `make signoff` takes it from RTL to GDS,
-through the ECO stage, and runs the full `signoff run`, whose figures are
-recorded in `runs/signoff.csv`. On the layout of commit 01ec587 the detailed
-route is clean, and DRC, LVS, routing, IR drop and 21 further checks pass.
-The misses are few: eight setup endpoints at SS (-39.6 ps), three hold
-endpoints (-15.8 ps at FF), three pins over the slew limit at SS and two
-register clock pins over the clock slew limit at TT (64.4 ps). Each stands
-in `signoff/pending` with its figure. Release 1.0 was made from an earlier
-layout (section Release 1.0).
+through the ECO and clock gate stages, and runs the full `signoff run`,
+whose figures are recorded in `runs/signoff.csv`. On the layout of commit
+d90f6d0 the detailed route is clean, setup and hold are met at every corner
+in both modes, and DRC, LVS, routing, IR drop and the other timing checks
+pass. Two checks stay open: 12 pins over the slew limit at SS (4 at TT, 5
+at FF), and two register clock pins over the clock slew limit at TT
+(63.5 ps). Each stands in `signoff/pending` with its figure. Release 1.0 was
+made from an earlier layout (section Release 1.0).
 
 ## Targets and results
 
 Figures marked "signoff" come from the full signoff run on the layout of
-commit 01ec587 (flow to GDS with the ECO stage, at eight threads), the
-others from the runs named.
+commit d90f6d0 (flow from an empty build folder to GDS, with the ECO and
+clock gate stages, at eight threads), the others from the runs named.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -36,18 +36,18 @@ others from the runs named.
 | reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
 | checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
 | size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.0% routed now | 262ef59 (freeze), 01ec587 (own check) |
-| SLVT share | at most 28% | 5.3% of 52,550 cells | 01ec587, own check on the routed netlist |
-| setup at SS with OCV | met in both modes | `func` -39.6 ps (TNS -242.9 ps, 8 endpoints, the kill mask into queue 9's clear gate), `shift` +486.3 ps | signoff |
-| hold at SS, TT and FF | met | -15.8 ps at FF, -14.1 ps at TT, -13.2 ps at SS, in `func` and `shift` (3 endpoints, the worst a scan link in the matrix) | signoff |
-| signal slew | at most 320 ps | 3 pins over at SS (worst 332.5 ps), none at TT and FF | signoff |
+| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.2% routed now | 262ef59 (freeze), d90f6d0 (own check) |
+| SLVT share | at most 28% | 5.5% of 52,845 cells | d90f6d0, own check on the routed netlist |
+| setup at SS with OCV | met in both modes | `func` +7.1 ps (`rn_tag_req` into a CSR counter; the kill mask into queue 9's clear gate +9.9 ps), `shift` +487.7 ps | signoff |
+| hold at SS, TT and FF | met | +5.8 ps at FF, +12.5 ps at TT, +19.3 ps at SS, in `func` and `shift` | signoff |
+| signal slew | at most 320 ps | 12 pins over at SS (worst 365.4 ps), 4 at TT, 5 at FF (worst 341.1 ps) | signoff |
 | static IR drop | at most 2.5% per rail | 1.34% (9.35 mV), banks at 3 mW each | signoff |
 | power | not specified | 70.9 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
-| clock slew at TT | at most 60 ps | 64.4 ps on 2 of 11,753 register clock pins | signoff |
-| `core_clk` skew at the registers | 80 ps at SS (plan) | 116.3 ps (328.8 to 445.2 ps) | 01ec587, own clock report |
+| clock slew at TT | at most 60 ps | 63.5 ps on 2 of 11,753 register clock pins | signoff |
+| `core_clk` skew at the registers | 80 ps at SS (plan) | 118.0 ps (329.8 to 447.7 ps) | d90f6d0, own clock report |
 | DRC | clean | no class beyond a stock block's | signoff |
 | LVS | clean | clean | signoff |
-| router violations | none | none, in the route stage and in the ECO's route | 01ec587, runs/route-steps.rst |
+| router violations | none | none, in the route stage and in both ECO rounds | d90f6d0, runs/route-steps.rst |
 | mutants caught | 85% general, 70% control | 93.3%, 90% | signoff |
 | coverage | 90% lines and branches | 100%, 100% | signoff |
 
@@ -79,36 +79,41 @@ Closed:
   spacing, the stacked banks stand apart, and the M7 straps end short of
   the notch's rename pins, so that the router ends with no violation, and
   signoff's routing, DRC and LVS checks pass (runs/route-steps.rst)
-- the ECO stage, in the chain ahead of the final stage: extraction in a
-  session of its own, repair of setup, hold and slew, buffers on the scan
-  inputs, and a new route of every signal net
+- the ECO stage, in the chain ahead of the final stage: two rounds, each
+  with extraction in a session of its own, repair of setup, hold and slew
+  on the extracted wires, and a new route of only the changed nets and the
+  nets around the changed cells, so that the other wires stay. Buffers on
+  the scan inputs come in the first round.
+- setup and hold at every corner in both modes. After the ECO, the clock
+  gates whose enable is late are swapped to SLVT in place (`make gates`),
+  since repair leaves ICG cells alone (runs/route-steps.rst).
 
 Open:
-- timing after the ECO. Its repair met both corners on the extracted route
-  (+6.1 ps of setup, +5.0 ps of hold), and its new route of every net moved
-  the slacks to -39.6 ps of setup (the kill mask into seven of the ten
-  queue ports' clear gates) and -15.8 ps of hold (three endpoints, the worst a scan link in the
-  matrix). An ECO
-  that routes only the changed nets stopped on pins without an access point
-  (DRT-1231) beside the new cells, and is the way to close these without
-  moving the rest (runs/route-steps.rst).
-- slew over 320 ps on 3 pins at SS, and clock slew of 64.4 ps at TT on two
-  register clock pins of a matrix column
-- skew at the registers is 116.3 ps at SS against the plan's 80 ps, and
-  insertion delay 445.2 ps against 400 ps
+- slew over 320 ps on 12 pins at SS, 4 at TT and 5 at FF. Each ECO round
+  met the limit on its old wires, and the new wires of the nets that it
+  changed moved some slews back over. A third round, or a slew margin that
+  covers the new wires, has not been run.
+- clock slew of 63.5 ps at TT on two register clock pins of matrix column
+  5, on a 17-sink leaf net of the tree. An SLVT driver in place took only
+  2.7 ps off at SS, so the leaf needs another buffer.
+- skew at the registers is 118.0 ps at SS against the plan's 80 ps, and
+  insertion delay 447.7 ps against 400 ps (own clock report)
 
 Open items with their figures are listed in `signoff/pending`. The records
 of the runs, and the table of them, are in `runs/`.
 
-The layout of commit 01ec587 was made by make, from the floorplan to the
-signoff run, in a build folder that started with only the synthesis of the
-earlier build, whose inputs are the same. Its route stage was paused for 5.5
-minutes, for lack of memory, while another signoff run finished. The
-verdict of that `make signoff` was SIGNOFF FAIL with 25 checks passed,
-because the clock slew at TT failed without a row in `signoff/pending`.
-With the row added, `signoff run signoff/pheasant_bru.toml --record` on the
-same database gave SIGNOFF OPEN with 25 checks passed (open: slack, clocks,
-electrical) and the same figures in `runs/signoff.csv`.
+The layout of commit d90f6d0 was made by make from an empty build folder,
+from synthesis to the signoff run, at eight threads. The verdict of that
+`make signoff` was SIGNOFF FAIL with 25 checks passed, because the slack
+row of `signoff/pending` had nothing left under it. With the row removed,
+`signoff run signoff/pheasant_bru.toml --record` on the same database gave
+SIGNOFF OPEN with 26 checks passed (open: clocks, electrical) and the
+figures in `runs/signoff.csv`. In that `make signoff` the four-state reset
+simulation stopped for want of a model of the SLVT clock gate. With the
+model given to every Vt flavour of the gate (`scripts/reset_xcheck.py`),
+`make own-final views` passed on the same database. The layout of commit 0d0a09e, the same
+flow without the clock gate stage, gave SIGNOFF OPEN with 25 checks passed
+(open: slack at -17.7 ps, clocks, electrical).
 
 ## Release 1.0
 
@@ -148,8 +153,9 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | setup, synthesis, floorplan and placement |
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
 | `make route` | detailed route: the gated clock subtrees at default spacing, then up to twelve passes (`flow/scripts/route_steps.tcl`) |
-| `make final` | the ECO stage, then fill, extraction, the final report and GDS |
-| `make eco` | extraction of the routed database, repair of setup, hold and slew on it, buffers on the scan inputs, and a new route of every signal net with the route stage's passes; its result is what `make final` reads |
+| `make final` | the ECO and clock gate stages, then fill, extraction, the final report and GDS |
+| `make eco` | two ECO rounds on the routed database (`flow/scripts/eco_round.sh`): extraction, repair of setup, hold and slew on the extracted wires (buffers on the scan inputs in the first round), then a new route of the changed nets and of the nets around the changed cells, around the other nets' wires |
+| `make gates` | clock gates whose enable has less than 10 ps of setup slack on the ECO's extracted wires are swapped in place to their SLVT flavour; its result is what `make final` reads |
 | `make signoff` | the flow to GDS, the full `signoff run` with its figures recorded in `runs/signoff.csv`, the project's own checks of the routed design and the views |
 | `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
 | `make report-critical-paths` | slack at SS of the plan's three critical paths, with their SLVT share (`CRITICAL_ODB`, `CRITICAL_SDC`, `CRITICAL_SPEF`) |
