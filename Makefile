@@ -39,9 +39,10 @@ SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_round.sh eco_extract.tcl eco_repair.tcl eco_route.tcl route_steps.tcl)
 GATES_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_gates.tcl
+ELECTRICAL_SCRIPTS := $(addprefix flow/scripts/,eco_electrical.sh eco_extract.tcl eco_electrical.tcl eco_route.tcl route_steps.tcl)
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
-	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS) $(GATES_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS) $(GATES_SCRIPTS) $(ELECTRICAL_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 TOOLS := $(shell yosys -V) openroad $(shell openroad -version)
 SETTINGS := NUM_TAGS=$(NUM_TAGS) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) $(TOOLS)
 
@@ -60,7 +61,7 @@ define stage
 	fi
 endef
 
-.PHONY: all setup synth floorplan place cts grt route eco gates final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
+.PHONY: all setup synth floorplan place cts grt route eco gates electrical eco3 final signoff own-final power-sources bench model-check ci ci-flow check-placed check-placed-selftest check-floorplan check-no-64x256 early
 
 all: final
 
@@ -143,9 +144,28 @@ gates: eco
 		$(RESULTS)/5_2_gates.odb)
 	@grep '^gates: ' $(LOGS)/5_2_gates.log
 
+# Nets and clock leaves whose extracted slew is near its limit are buffered,
+# resized or split by rule, and routed again with their neighbours
+# (flow/scripts/eco_electrical.sh).
+electrical: gates
+	$(call stage,electrical,gates,$(ELECTRICAL_SCRIPTS),\
+		env $(ECO_ENV) flow/scripts/eco_electrical.sh 5_2_gates.odb && \
+		cp $(RESULTS)/5_2_electrical.odb $(RESULTS)/5_2_route.odb,\
+		$(RESULTS)/5_2_electrical.odb)
+	@grep -h '^electrical: \|^route step' $(LOGS)/5_2_electrical_edit.log $(LOGS)/5_2_electrical_route_*.log 2>/dev/null || true
+
+# A third ECO round repairs the timing that the slew edits moved: a buffer
+# beside a slow driver speeds up its paths, and hold can fall short.
+eco3: electrical
+	$(call stage,eco3,electrical,$(ECO_SCRIPTS),\
+		env $(ECO_ENV) flow/scripts/eco_round.sh 3 5_2_electrical.odb && \
+		cp $(RESULTS)/5_2_eco3.odb $(RESULTS)/5_2_route.odb,\
+		$(RESULTS)/5_2_eco3.odb)
+	@grep -h '^eco: \|^route step' $(LOGS)/5_2_eco3_repair.log $(LOGS)/5_2_eco3_route_*.log 2>/dev/null || true
+
 # filler cells, extraction, the final report and the GDS
-final: gates
-	$(call stage,final,gates,$(FINISH_INPUTS),\
+final: eco3
+	$(call stage,final,eco3,$(FINISH_INPUTS),\
 		$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,\
 		$(RESULTS)/6_final.gds)
 	@mkdir -p $(PRODUCTS)
