@@ -9,12 +9,10 @@ table. Its ports and cycle timing are specified in "Pheasant-BRU interface",
 and its floorplan, clocks and budgets in "Pheasant-BRU implementation plan".
 Widths and pin counts here are for ``NUM_TAGS`` = 80.
 
-The block is not signed off. The measured figures in this document come from
-the signoff run on the layout of commit d90f6d0, and from the project's own
-reports on the database of that run. Its detailed route is clean, and setup
-and hold are met at every corner in both modes. Its misses are 12 pins over
-the slew limit at SS (4 at TT, 5 at FF) and two register clock pins over the
-clock slew limit at TT. The README lists what is open.
+The layout of commit 82abb93 gives SIGNOFF PASS. The measured figures in
+this document come from the signoff run on that layout, and from the
+project's own reports on the database of that run. The README lists what is
+still open.
 
 Views
 -----
@@ -269,7 +267,7 @@ that connect to ports arrive within the skew below of that mean.
      - FF
      - 228.6 ps
      - 3,636
-     - 27.8 ps (latest 256.4 ps)
+     - 29.4 ps (latest 258.1 ps)
    * - ``reg_clk``
      - SS
      - 104.4 ps
@@ -282,7 +280,7 @@ that connect to ports arrive within the skew below of that mean.
      - 1.0 ps
 
 These are the clock figures of the signoff run on the layout of commit
-d90f6d0, in ``func`` with on-chip variation. The
+82abb93, in ``func`` with on-chip variation. The
 skew is the largest difference between a port register's arrival and the
 mean. The timing models carry the insertion delay of their corner as their
 clock tree path arcs.
@@ -485,7 +483,7 @@ edges, the compare and select against the recovery in progress is a
 single-cycle loop, and the kill mask fans out to the matrix and to ten
 130-bit queue ports along the west edge. Their worst slack at SS in ``func``
 is given below, from ``make report-critical-paths`` on the database, constraints
-and SPEF of the signoff run on the layout of commit d90f6d0.
+and SPEF of the signoff run on the layout of commit 82abb93.
 
 .. list-table::
    :header-rows: 1
@@ -497,34 +495,34 @@ and SPEF of the signoff run on the layout of commit d90f6d0.
      - SLVT cells
    * - snapshot read
      - the eight banks to the restore registers
-     - +859.7 ps
+     - +859.5 ps
      - 0% of 103
    * - snapshot to the rename port
      - restore registers to ``rn_restore_map``
-     - +498.7 ps
+     - +498.9 ps
      - 0% of 300
    * - recovery compare and select
      - candidate and recovery ROB positions to the recovery registers
-     - +362.6 ps
+     - +362.7 ps
      - 3.8% of 288
    * - kill mask to the queue ports
      - recovery select and matrix columns to the ten queue ports
-     - +22.0 ps
-     - 31.1% of 488
+     - +17.3 ps
+     - 32.2% of 482
    * - kill mask to the matrix
      - recovery select and matrix columns to the kill vector
-     - +388.5 ps
-     - 37.3% of 777
+     - +387.7 ps
+     - 36.3% of 774
 
 The SLVT share is counted over the cells of the worst path to each of the
 100 worst endpoints of a row (80 for the kill vector). Over all rows it is
-21.0% of 1,730 cells, against 5.5% of the whole routed netlist and the limit
-of 28%. Toward the queue ports, the kill mask meets with 22.0 to 40.8 ps,
+20.7% of 1,719 cells, against 5.5% of the whole routed netlist and the limit
+of 28%. Toward the queue ports, the kill mask meets with 17.3 to 36.2 ps,
 the least at queues 4 and 9, whose clear gates are SLVT. The worst path of
 the block in signoff's timing report of that run starts elsewhere, at the
-port ``rn_tag_req`` into a CSR counter (+7.1 ps), and the write of a
-checkpoint into queue 9's clear gate follows at +9.9 ps. The snapshot read rests on the banks' typical
-view and is therefore an estimate.
+port ``rn_tag_req`` into a CSR counter (+7.1 ps), and the kill mask into
+queue 9's clear gate is the first path of another kind after it. The
+snapshot read rests on the banks' typical view and is therefore an estimate.
 
 Supplies and drop
 -----------------
@@ -566,7 +564,7 @@ active bank counted at 3 mW, is:
      - share left to the parent
      - worst place
    * - ``VDD``
-     - 1.20% (8.37 mV)
+     - 1.20% (8.38 mV)
      - 1.30%
      - bank 0 (74.456, 141.984)
    * - ``VSS``
@@ -574,7 +572,7 @@ active bank counted at 3 mW, is:
      - 1.16%
      - bank 7 (144.536, 41.760)
 
-These figures come from the signoff run on the layout of commit d90f6d0,
+These figures come from the signoff run on the layout of commit 82abb93,
 with the power of the workload below. The parent's drop
 at the feed points must stay within the share left on each rail. Both figures
 are estimates, because the banks' currents rest on their typical view and on
@@ -584,7 +582,7 @@ Power
 -----
 
 The power of the block on the bench workload, from the signoff run on the
-layout of commit d90f6d0, is given below. It is computed
+layout of commit 82abb93, is given below. It is computed
 at TT (0.7 V, 25 C) in ``func``, with the activity of the bench's workload
 test from 198 ns to 2,698 ns (2,000 ``core_clk`` cycles). The activity comes
 from a simulation without cell delays, so glitch power is left out.
@@ -610,11 +608,11 @@ from a simulation without cell delays, so glitch power is left out.
      - estimate: 18.3 mW from the banks' typical view and 24.0 mW from the
        3 mW counted for each of the eight banks
    * - total
-     - 70.9 mW
+     - 71.0 mW
      - estimate, because it includes the banks
 
-Over the window the block takes 177.2 nJ. The cells other than the banks
-take 28.6 mW, which rests on the kit's libraries alone.
+Over the window the block takes 177.4 nJ. The cells other than the banks
+take 28.7 mW, which rests on the kit's libraries alone.
 
 Estimates
 ---------

@@ -437,4 +437,8 @@ matrix column 5 reach 64.4 ps of slew at TT in signoff's run. The layout of
 commit d90f6d0, with the same placement and tree and the ECO in rounds, reads
 330 to 448 ps at SS (118 ps of skew) and 193 to 262 ps at FF, and the same
 two pins reach 63.5 ps at TT. The tree misses both targets and the slew
-limit on these layouts.
+limit on these layouts. On the layout of commit 82abb93 the slew stage
+splits the leaves of matrix columns 5 and 40, each by a copy of its buffer,
+and the worst register clock pin reads 52.9 ps at TT. The registers read
+330 to 448 ps at SS (118 ps of skew), so the skew and insertion targets are
+still missed.

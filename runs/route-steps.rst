@@ -699,3 +699,146 @@ signoff/pheasant_bru.toml --record`` on the same database gave::
     SIGNOFF OPEN pheasant_bru (not signed off): 26 passed; open: clocks, electrical
 
 and the figures in ``runs/signoff.csv``.
+
+Slew edits and a third ECO round
+--------------------------------
+
+The slews over the limit were not caused by new wires, as the record above
+supposed. The second round's extraction already listed the worst of them,
+and its repair left them as they were::
+
+    _46765_/A2                            320.00  366.01  -46.01 (VIOLATED)
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 8 slew violations.
+
+With extracted wires and no estimate, ``repair_design`` judges a net by its
+driver and its pin loads. It fixes a driver that is too weak for its load,
+but it does not see a slew that grows along a long wire, so those nets stay.
+Most of them are the QN outputs of SDFHx1 registers (the kit's only scan
+flop size) driving 25 to 100 um of wire, a few NAND2x1 drivers, three scan
+output buffers at BUFx2, and two broadcast nets of 34 and 40 loads behind a
+BUFx16f.
+
+A stage after the clock gate stage (``make electrical``,
+``flow/scripts/eco_electrical.tcl``) extracts the database and edits each
+net whose slew is over 290 ps at either corner, by rule:
+
+- where the driver's own output is within 15% of the net's worst slew, a
+  BUFx6f beside the driver takes every load, or a buffer driver is resized
+  to BUFx6f in place
+- where the slew grows along the wire, the loads over 60% of the worst slew
+  move to a BUFx6f at their centre
+- a clock leaf whose register clock pins exceed 62 ps at SS (the typical
+  corner reads about 7% lower) gets a copy of its buffer on the same input
+  net, which drives the half of the registers farther from the original,
+  split at the median along the leaf's longer side
+
+It then clears and routes the changed nets and their neighbours as an ECO
+round does. On the clock gate stage's result it edited 29 signal nets (23
+buffers beside drivers, 3 buffers at far loads, 3 buffers resized) and
+split the leaves of matrix columns 5 and 40::
+
+    electrical: _06118_ 365.4 ps, 3 of 3 loads behind electrical_buffer_12 beside the driver SDFHx1_ASAP7_75t_L
+    electrical: net19557 341.1 ps, 22 of 34 loads behind electrical_buffer_25 at the far loads
+    electrical: clock leaf clknet_1_0__leaf_u_dep_matrix.g_column\[5\].column_clk 68.1 ps, 8 of 16 registers moved to ...
+    electrical: 26 buffers added, 2 clock leaves split, 31 cells new, resized or moved, 343 cells with them and around them, 66 nets changed, 879 nets to route again of 53598
+
+On the extracted result no pin was over 320 ps (worst 300.0 ps) and the two
+split leaves read under 58 ps at SS. Hold, however, read -1.86 ps at FF.
+The buffer beside ``u_dep_matrix.take_live[67]`` took its register's
+clock-to-output from 75.4 ps to 30.5 ps, and the path into matrix column
+74 lost 35 ps::
+
+    before  7   23.0  135.6   75.4  290.1 ^ u_dep_matrix.take_live[67]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    after   1    1.4   14.8   30.5  245.4 ^ u_dep_matrix.take_live[67]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                 14.8    0.2  245.6 ^ electrical_buffer_319571/A (BUFx6f_ASAP7_75t_R)
+            7   23.8   27.9   17.7  263.3 ^ electrical_buffer_319571/Y (BUFx6f_ASAP7_75t_R)
+
+The edit session missed it, since the driver's side of each buffered net
+kept its old extracted wire there. A third ECO round (``make eco3``, the
+same ``eco_round.sh`` with 5/5 ps margins) repaired it with 2 hold buffers
+and one Vt swap, and routed 95 nets again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slew edits
+     - third round
+   * - setup, hold at SS and FF, extracted input
+     - +8.7 ps, +5.8 ps
+     - +4.9 ps, -1.9 ps
+   * - pins over 320 ps, extracted input
+     - 12 at SS
+     - none
+   * - edits
+     - 26 buffers, 3 buffers resized, 2 clock buffer copies
+     - 2 hold buffers, 1 cell to another Vt
+   * - nets routed again
+     - 879 of 53,598
+     - 95 of 53,600
+   * - router passes (violations)
+     - 4,987 (9.4 min), 428 (16.6 min), 7, 0
+     - 344 (10.9 min), 19 (15.7 min), 1, 1, 1, 1, 1, 0
+   * - stage time, peak memory
+     - 32.5 minutes, 33.8 GB
+     - 35 minutes, 33.7 GB
+
+The final report of the result reads +9.0 ps of setup at SS and +5.9 ps of
+hold at FF, with 52,883 cells (5.5% SLVT).
+
+``make signoff`` then ran on the result with ``signoff/pending`` emptied::
+
+    PASS  electrical   13 of 13 items passed, 228 s
+    PASS  slack        36 of 36 items passed, 230 s
+    PASS  clocks       16 of 16 items passed, 1367 s
+    SIGNOFF PASS pheasant_bru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - clock gates at SLVT (d90f6d0)
+     - slew edits and third round (82abb93)
+   * - verdict
+     - OPEN, 26 passed
+     - PASS, 28 passed
+   * - setup at SS in ``func``, ``shift``
+     - +7.1 ps, +487.7 ps
+     - +7.1 ps, +487.7 ps
+   * - hold at FF, TT, SS
+     - +5.8, +12.5, +19.3 ps
+     - +5.9, +12.6, +18.7 ps
+   * - pins over 320 ps of slew at SS, TT, FF
+     - 12, 4, 5
+     - 0, 0, 0
+   * - clock slew at TT (at most 60 ps)
+     - 63.5 ps
+     - 52.9 ps
+   * - kill mask to the queue ports (own report)
+     - +22.0 ps
+     - +17.3 ps
+   * - IR drop, power
+     - 1.34%, 70.9 mW
+     - 1.34%, 71.0 mW
+   * - cells after route, SLVT share
+     - 52,845, 5.5%
+     - 52,875, 5.5%
+
+The worst setup path is unchanged (``rn_tag_req`` into a CSR counter). The
+kill mask's worst path, into queue 9's clear gate, meets with 4.7 ps less
+than before. It passes none of the new buffers, and the loss was not traced
+further.
+The worst clock pin is now in matrix column 69 (52.9 ps), and the split
+leaves of columns 5 and 40 read less. The project's own checks passed on the
+database: utilization 60.2% of the L, SLVT 5.5%, the floorplan and pin
+checks, scan shift through all sixteen chains, the reset simulation, and the
+clock report (``core_clk`` 329.5 to 447.6 ps at SS, 118.1 ps of skew; 192.6
+to 261.6 ps at FF). ``make views`` passed as well.
+
+The layout was not built from an empty build folder in one run. Synthesis
+to the clock gate stage came from the empty-folder build of commit d90f6d0,
+whose inputs to those stages are the same, and ``make signoff`` ran the new
+stages, the final stage and signoff on top of it at eight threads.

@@ -341,6 +341,18 @@ Runs
      - 0
      - as above; ``routing``, ``drc`` and ``lvs`` pass
      - 59.7% of the L
+   * - slew edits and a third ECO round on the clock gate stage's result,
+       to GDS and signoff (Detailed route pass by pass, Slew edits and a
+       third ECO round)
+     - 82abb93
+     - signoff, SIGNOFF PASS, 28 passed
+     - +7.1 (SS, func, signoff)
+     - 0
+     - +5.9 ps at FF, met
+     - 0
+     - 0 router violations in every stage; ``routing``, ``drc`` and
+       ``lvs`` pass
+     - 59.7% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -9,25 +9,23 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![routed block of commit d90f6d0: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
+![routed block of commit 82abb93: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
 
 The routing layers of the same layout are drawn in `runs/detailed-route.png`.
 
-The block is **not signed off**. `make signoff` takes it from RTL to GDS,
-through the ECO and clock gate stages, and runs the full `signoff run`,
-whose figures are recorded in `runs/signoff.csv`. On the layout of commit
-d90f6d0 the detailed route is clean, setup and hold are met at every corner
-in both modes, and DRC, LVS, routing, IR drop and the other timing checks
-pass. Two checks stay open: 12 pins over the slew limit at SS (4 at TT, 5
-at FF), and two register clock pins over the clock slew limit at TT
-(63.5 ps). Each stands in `signoff/pending` with its figure. Release 1.0 was
+The layout of commit 82abb93 gives **SIGNOFF PASS** (28 checks passed), and
+the project's own checks pass on it. That layout was not built from an empty
+build folder in one run. Its stages from synthesis to the clock gate stage
+come from the empty-folder build of commit d90f6d0, whose inputs to those
+stages are the same, and the slew stage, the third ECO round, the final
+stage and `make signoff` ran on top of it (section Status). A `make signoff`
+from an empty build folder on this commit has not been run. Release 1.0 was
 made from an earlier layout (section Release 1.0).
 
 ## Targets and results
 
-Figures marked "signoff" come from the full signoff run on the layout of
-commit d90f6d0 (flow from an empty build folder to GDS, with the ECO and
-clock gate stages, at eight threads), the others from the runs named.
+Figures marked "signoff" come from the signoff run of `make signoff` on the
+layout of commit 82abb93, the others from the runs named.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -36,18 +34,18 @@ clock gate stages, at eight threads), the others from the runs named.
 | reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
 | checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
 | size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.2% routed now | 262ef59 (freeze), d90f6d0 (own check) |
-| SLVT share | at most 28% | 5.5% of 52,845 cells | d90f6d0, own check on the routed netlist |
-| setup at SS with OCV | met in both modes | `func` +7.1 ps (`rn_tag_req` into a CSR counter; the kill mask into queue 9's clear gate +9.9 ps), `shift` +487.7 ps | signoff |
-| hold at SS, TT and FF | met | +5.8 ps at FF, +12.5 ps at TT, +19.3 ps at SS, in `func` and `shift` | signoff |
-| signal slew | at most 320 ps | 12 pins over at SS (worst 365.4 ps), 4 at TT, 5 at FF (worst 341.1 ps) | signoff |
+| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.2% routed now | 262ef59 (freeze), 82abb93 (own check) |
+| SLVT share | at most 28% | 5.5% of 52,875 cells | 82abb93, own check on the routed netlist |
+| setup at SS with OCV | met in both modes | `func` +7.1 ps (`rn_tag_req` into a CSR counter; the kill mask into queue 9's clear gate +17.3 ps), `shift` +487.7 ps | signoff |
+| hold at SS, TT and FF | met | +5.9 ps at FF, +12.6 ps at TT, +18.7 ps at SS, in `func` and `shift` | signoff |
+| signal slew | at most 320 ps | no pin over at any corner | signoff |
 | static IR drop | at most 2.5% per rail | 1.34% (9.35 mV), banks at 3 mW each | signoff |
-| power | not specified | 70.9 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
-| clock slew at TT | at most 60 ps | 63.5 ps on 2 of 11,753 register clock pins | signoff |
-| `core_clk` skew at the registers | 80 ps at SS (plan) | 118.0 ps (329.8 to 447.7 ps) | d90f6d0, own clock report |
+| power | not specified | 71.0 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
+| clock slew at TT | at most 60 ps | 52.9 ps, worst of 11,753 register clock pins | signoff |
+| `core_clk` skew at the registers | 80 ps at SS (plan) | 118.1 ps (329.5 to 447.6 ps) | 82abb93, own clock report |
 | DRC | clean | no class beyond a stock block's | signoff |
 | LVS | clean | clean | signoff |
-| router violations | none | none, in the route stage and in both ECO rounds | d90f6d0, runs/route-steps.rst |
+| router violations | none | none, in the route stage, both ECO rounds, the slew stage and the third round | 82abb93, runs/route-steps.rst |
 | mutants caught | 85% general, 70% control | 93.3%, 90% | signoff |
 | coverage | 90% lines and branches | 100%, 100% | signoff |
 
@@ -64,10 +62,8 @@ Closed:
 - RTL freeze at 5ca21a6 (see the plan, section RTL freeze)
 - floorplan (the L itself, six vertices), banks, pins, rename pin order, power
   grid, scan swap and sixteen chains, placement, clock tree, a global route
-  without overflow, and the checks of signoff that do not depend on a clean
-  route (equivalence, structure, crossings, placement, macros, grid, power,
-  IR drop, corners, parasitics, clocks); the antenna check does not apply,
-  since the kit has no antenna rules
+  without overflow; the antenna check does not apply, since the kit has no
+  antenna rules
 - the project's own checks, run on the routed design by `make signoff` and
   each seen to fail on a bad input: scan shift through all sixteen chains,
   the four-state reset simulation (review finding R8), utilization of the L,
@@ -79,41 +75,41 @@ Closed:
   spacing, the stacked banks stand apart, and the M7 straps end short of
   the notch's rename pins, so that the router ends with no violation, and
   signoff's routing, DRC and LVS checks pass (runs/route-steps.rst)
-- the ECO stage, in the chain ahead of the final stage: two rounds, each
-  with extraction in a session of its own, repair of setup, hold and slew
-  on the extracted wires, and a new route of only the changed nets and the
-  nets around the changed cells, so that the other wires stay. Buffers on
-  the scan inputs come in the first round.
-- setup and hold at every corner in both modes. After the ECO, the clock
-  gates whose enable is late are swapped to SLVT in place (`make gates`),
-  since repair leaves ICG cells alone (runs/route-steps.rst).
+- the ECO stages, in the chain ahead of the final stage. Two ECO rounds each
+  extract the routed database in a session of their own, repair setup, hold
+  and slew on the extracted wires, and route again only the changed nets and
+  the nets around the changed cells, so that the other wires stay. The clock
+  gates whose enable is late are then swapped to SLVT in place (`make
+  gates`), since repair leaves ICG cells alone.
+- signal and clock slew. `repair_design` on extracted wires does not see a
+  slew that grows along a long wire, so a slew stage (`make electrical`)
+  buffers, resizes or splits by rule each net over 290 ps and each register
+  clock leaf over 62 ps at SS, and a third ECO round (`make eco3`) repairs
+  the hold that the faster drivers cost (runs/route-steps.rst).
+- setup, hold, slew and clock slew at every corner in both modes, with
+  SIGNOFF PASS on the layout of commit 82abb93
 
 Open:
-- slew over 320 ps on 12 pins at SS, 4 at TT and 5 at FF. Each ECO round
-  met the limit on its old wires, and the new wires of the nets that it
-  changed moved some slews back over. A third round, or a slew margin that
-  covers the new wires, has not been run.
-- clock slew of 63.5 ps at TT on two register clock pins of matrix column
-  5, on a 17-sink leaf net of the tree. An SLVT driver in place took only
-  2.7 ps off at SS, so the leaf needs another buffer.
-- skew at the registers is 118.0 ps at SS against the plan's 80 ps, and
-  insertion delay 447.7 ps against 400 ps (own clock report)
+- skew at the registers is 118.1 ps at SS against the plan's 80 ps, and
+  insertion delay 447.6 ps against 400 ps (own clock report). Both are the
+  plan's targets for the tree, not limits of the specification, and
+  signoff's clock checks pass.
+- `make signoff` from an empty build folder on commit 82abb93 (about four
+  and a half hours) has not been run. The layout above shares its first
+  stages with the empty-folder build of commit d90f6d0.
 
-Open items with their figures are listed in `signoff/pending`. The records
-of the runs, and the table of them, are in `runs/`.
+`signoff/pending` is empty. The records of the runs, and the table of them,
+are in `runs/`.
 
-The layout of commit d90f6d0 was made by make from an empty build folder,
-from synthesis to the signoff run, at eight threads. The verdict of that
-`make signoff` was SIGNOFF FAIL with 25 checks passed, because the slack
-row of `signoff/pending` had nothing left under it. With the row removed,
-`signoff run signoff/pheasant_bru.toml --record` on the same database gave
-SIGNOFF OPEN with 26 checks passed (open: clocks, electrical) and the
-figures in `runs/signoff.csv`. In that `make signoff` the four-state reset
-simulation stopped for want of a model of the SLVT clock gate. With the
-model given to every Vt flavour of the gate (`scripts/reset_xcheck.py`),
-`make own-final views` passed on the same database. The layout of commit 0d0a09e, the same
-flow without the clock gate stage, gave SIGNOFF OPEN with 25 checks passed
-(open: slack at -17.7 ps, clocks, electrical).
+`make signoff` on the layout of commit 82abb93 ran with `signoff/pending`
+emptied, and gave:
+
+    SIGNOFF PASS pheasant_bru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures in `runs/signoff.csv`. Its own checks and `make views`
+passed on the same database. The layout of commit d90f6d0, the same flow
+without the slew stage and the third round, gave SIGNOFF OPEN with 26
+checks passed (open: clocks, electrical).
 
 ## Release 1.0
 
@@ -153,9 +149,11 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make place` | setup, synthesis, floorplan and placement |
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
 | `make route` | detailed route: the gated clock subtrees at default spacing, then up to twelve passes (`flow/scripts/route_steps.tcl`) |
-| `make final` | the ECO and clock gate stages, then fill, extraction, the final report and GDS |
+| `make final` | the ECO, clock gate, slew and third ECO stages, then fill, extraction, the final report and GDS |
 | `make eco` | two ECO rounds on the routed database (`flow/scripts/eco_round.sh`): extraction, repair of setup, hold and slew on the extracted wires (buffers on the scan inputs in the first round), then a new route of the changed nets and of the nets around the changed cells, around the other nets' wires |
-| `make gates` | clock gates whose enable has less than 10 ps of setup slack on the ECO's extracted wires are swapped in place to their SLVT flavour; its result is what `make final` reads |
+| `make gates` | clock gates whose enable has less than 10 ps of setup slack on the ECO's extracted wires are swapped in place to their SLVT flavour |
+| `make electrical` | each net over 290 ps of extracted slew gets a buffer beside a slow driver, a stronger buffer in place, or a buffer at its far loads, and each register clock leaf over 62 ps at SS is split by a copy of its buffer; the changed nets and their neighbours are routed again (`flow/scripts/eco_electrical.sh`) |
+| `make eco3` | a third ECO round on the slew stage's result, for the timing that its edits moved; its result is what `make final` reads |
 | `make signoff` | the flow to GDS, the full `signoff run` with its figures recorded in `runs/signoff.csv`, the project's own checks of the routed design and the views |
 | `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
 | `make report-critical-paths` | slack at SS of the plan's three critical paths, with their SLVT share (`CRITICAL_ODB`, `CRITICAL_SDC`, `CRITICAL_SPEF`) |
