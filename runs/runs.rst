@@ -353,6 +353,16 @@ Runs
      - 0 router violations in every stage; ``routing``, ``drc`` and
        ``lvs`` pass
      - 59.7% of the L
+   * - release bars on the same database (README, Release 2.0)
+     - ab00ba9
+     - ``signoff run --release``, SIGNOFF PASS, 29 passed, the record
+       among them
+     - +7.1 (SS, func, signoff)
+     - 0
+     - +5.9 ps at FF, met
+     - 0
+     - as above
+     - 59.7% of the L
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

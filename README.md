@@ -14,13 +14,13 @@ checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 The routing layers of the same layout are drawn in `runs/detailed-route.png`.
 
 The layout of commit 82abb93 gives **SIGNOFF PASS** (28 checks passed), and
-the project's own checks pass on it. That layout was not built from an empty
-build folder in one run. Its stages from synthesis to the clock gate stage
-come from the empty-folder build of commit d90f6d0, whose inputs to those
-stages are the same, and the slew stage, the third ECO round, the final
-stage and `make signoff` ran on top of it (section Status). A `make signoff`
-from an empty build folder on this commit has not been run. Release 1.0 was
-made from an earlier layout (section Release 1.0).
+the project's own checks pass on it. The block is not yet signed off,
+because that verdict did not come from one `make signoff` in an empty build
+folder. The stages from synthesis to the clock gate stage come from the
+empty-folder build of commit d90f6d0, whose inputs to those stages are the
+same, and the slew stage, the third ECO round, the final stage and `make
+signoff` ran on top of them. Release 2.0 is made from this layout (section
+Release 2.0).
 
 ## Targets and results
 
@@ -110,6 +110,24 @@ with the figures in `runs/signoff.csv`. Its own checks and `make views`
 passed on the same database. The layout of commit d90f6d0, the same flow
 without the slew stage and the third round, gave SIGNOFF OPEN with 26
 checks passed (open: clocks, electrical).
+
+## Release 2.0
+
+Release 2.0 is commit ab00ba9, released from the routed database of commit
+82abb93, which passes the release bars. The commits after 82abb93 add only
+records and documents. The views that `make views` builds from that database are the
+hand-off, and "Pheasant-BRU integration notes" carries their figures.
+
+| run | verdict |
+|---|---|
+| `make signoff` (layout of 82abb93, `signoff/pending` empty) | SIGNOFF PASS, 28 checks passed (recorded in `runs/signoff.csv`); the project's own checks and the views passed |
+| `signoff run signoff/pheasant_bru.toml --release` on ab00ba9 | SIGNOFF PASS, 29 checks passed, the record among them (21 figures equal to `runs/signoff.csv`) |
+
+The database shares its stages up to the clock gate stage with the
+empty-folder build of commit d90f6d0, and was not rebuilt from an empty
+build folder in one run. The design counts as signed off only once `make
+signoff` from an empty build folder gives SIGNOFF PASS, and that run is
+still to be made.
 
 ## Release 1.0
 
