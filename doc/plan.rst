@@ -441,4 +441,11 @@ limit on these layouts. On the layout of commit 82abb93 the slew stage
 splits the leaves of matrix columns 5 and 40, each by a copy of its buffer,
 and the worst register clock pin reads 52.9 ps at TT. The registers read
 330 to 448 ps at SS (118 ps of skew), so the skew and insertion targets are
-still missed.
+still missed. The spread lies between clock gate groups. The tree builder
+pads every branch up to the checkpoint's snapshot and restore subtrees with
+delay buffers that overshoot. In trials that were not routed, taking the
+overshooting ones out after the tree, in passes, and feeding banks 4 to 7
+from higher up the tree brought the skew at global route from 105 to 79 ps
+and the latest register from 442 to 416 ps, with every bank 62 to 74 ps
+ahead at SS (runs/clock-tree.rst, section Delay buffers of the tree
+builder).

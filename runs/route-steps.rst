@@ -828,9 +828,43 @@ hold at FF, with 52,883 cells (5.5% SLVT).
      - 52,875, 5.5%
 
 The worst setup path is unchanged (``rn_tag_req`` into a CSR counter). The
-kill mask's worst path, into queue 9's clear gate, meets with 4.7 ps less
-than before. It passes none of the new buffers, and the loss was not traced
-further.
+kill mask's worst path, from ``recovery_select[50]`` into queue 9's clear
+gate, meets with 4.7 ps less than before. It passes none of the new buffers.
+Timed at SS on the clock gate stage's database with its extracted wires, and
+on the final database with the final SPEF, the path reads +22.0 and +17.3 ps,
+with the capture clock equal to within 0.1 ps. Four nets of the path gained
+capacitance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - driver
+     - wire before, after (um)
+     - load before, after (fF)
+     - arrival after it
+   * - ``clkbuf_3_6_0_core_clk_regs`` (launch clock)
+     - 42.8, 43.0
+     - 10.7, 10.9
+     - +0.7 ps at the register
+   * - ``place12593``
+     - 104.1, 106.7
+     - 33.2, 34.0
+     - +1.5 ps
+   * - ``place12592``
+     - 218.8, 218.7
+     - 51.0, 51.4
+     - +2.4 ps
+   * - ``_41026_``
+     - 49.0, 49.1
+     - 9.0, 9.2
+     - +4.1 ps
+
+The rest of the path's arcs change by 0.1 ps or less each, beyond the slew
+that they inherit. The wires around these nets were routed again in the slew
+stage, and the extracted capacitance of a net depends on its neighbours, so
+``place12592`` gained load with a wire 0.1 um shorter.
+
 The worst clock pin is now in matrix column 69 (52.9 ps), and the split
 leaves of columns 5 and 40 read less. The project's own checks passed on the
 database: utilization 60.2% of the L, SLVT 5.5%, the floorplan and pin

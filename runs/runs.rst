@@ -363,6 +363,52 @@ Runs
      - 0
      - as above
      - 59.7% of the L
+   * - tree and global route at four threads, flow unchanged (Clock tree
+       and the first global route, Delay buffers of the tree builder)
+     - 8fa7a2c
+     - global route
+     - 0.0 (worst +0.4)
+     - 0
+     - met (+3.7 ps at FF)
+     - 0
+     - not run
+     - 59.5% of the L
+   * - snapshot and restore gates copied as well (same record)
+     - work tree after 8fa7a2c
+     - tree, failed in legalisation (DPL-0036)
+     - not read
+     - not read
+     - not reached
+     - not run
+     - not run
+     - not read
+   * - delay buffers taken out after the tree (same record)
+     - work tree after 8fa7a2c
+     - global route
+     - 0.0 (worst +0.1)
+     - 0
+     - met (+3.3 ps at FF)
+     - 0
+     - not run
+     - 59.5% of the L
+   * - delay buffers taken out in passes (same record)
+     - work tree after 8fa7a2c
+     - global route
+     - 0.0 (worst +0.1)
+     - 0
+     - -1.0 ps at FF (RSZ-0064)
+     - 0
+     - not run
+     - not read
+   * - passes and a feed for banks 4 to 7 (same record)
+     - work tree after 8fa7a2c
+     - global route
+     - 0.0 (worst +0.2)
+     - 0
+     - -4.9 ps at FF (RSZ-0064)
+     - 0
+     - not run
+     - not read
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation
