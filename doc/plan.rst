@@ -444,8 +444,8 @@ and the worst register clock pin reads 52.9 ps at TT. The registers read
 still missed. The spread lies between clock gate groups. The tree builder
 pads every branch up to the checkpoint's snapshot and restore subtrees with
 delay buffers that overshoot. In trials that were not routed, taking the
-overshooting ones out after the tree, in passes, and feeding banks 4 to 7
-from higher up the tree brought the skew at global route from 105 to 79 ps
-and the latest register from 442 to 416 ps, with every bank 62 to 74 ps
-ahead at SS (runs/clock-tree.rst, section Delay buffers of the tree
-builder).
+overshooting ones out after the tree, in passes, feeding banks 4 to 7 from
+higher up the tree and building the tree from SLVT buffers brought the
+skew at global route from 105 to 68 ps and the latest register from 442 to
+363 ps, with every bank at least 55 ps ahead at SS (runs/clock-tree.rst,
+section Delay buffers of the tree builder).

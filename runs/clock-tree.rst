@@ -362,8 +362,7 @@ placed beside the driver of the lowest branch above all of them and moved up
 a stage at a time until each bank is 50 ps ahead. It ended on
 ``clknet_0_core_clk_regs``. Moving each bank's buffer up its own branch
 instead made the ungated registers 14.4 ps later in a trial session, and was
-not taken. The change is kept in ``runs/clock-tree-trial.diff`` against the
-flow of commit 8fa7a2c.
+not taken.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +432,98 @@ at ``u_dep_matrix.g_column[58].column[54]$_DFF_P_/SI`` (-1.0 ps, and -4.9 ps
 with the bank feed). A later pass removed ``delaybuf_52`` above that
 column's kept gate, which launches the scan path into this pin 16 ps
 earlier at FF, and after the tree its slack (7.4 ps) stood above the repair
-margin. Why the repair at global route gave up on it was not found. In the
-routed flow the ECO rounds repair hold, but none of these variants was
-routed, extracted or signed off. The figures above come from the project's
-clock report method on a global route run again on each saved database, and
-the slack from the flow's own stage summaries. The rule's thresholds and the
-50 ps lead were chosen on this one placement.
+margin. The global-route step, run again on the saved tree with the repair
+logged, reproduced the -4.926 ps and showed the repair undoing its own
+buffer::
 
-The flow of commit 8fa7a2c does not contain these changes, and its layout
-keeps the tree that the plan describes. Taking them into the flow needs a
-full build to signoff, with the hold miss above followed into the ECO
-rounds.
+    [DEBUG RSZ-repair_hold] repair end u_dep_matrix.g_column[58].column[54]$_DFF_P_/SI hold_slack=-4.901 setup_slack=1064.619
+    [DEBUG RSZ-repair_hold]  insert hold18051
+    [DEBUG RSZ-journal] journal restore starts >>>
+    [DEBUG RSZ-journal] journal restore ends <<<
+
+The buffer stands halfway along the scan net, which runs on past the scan
+input to a load beyond it. Routed again, the net grew from 8.50 to 11.38 fF
+of wire, and the driver's slew from 138.0 to 172.8 ps. The repair then took
+the buffer out, which would have given +26.2 ps, twice at this pin and twice
+at one other. It also reset its count of buffers, so it printed no RSZ-0032
+line and stopped with RSZ-0064. The base runs end their repair tables the
+same way. One buffer of the same kind beside the scan input, inserted after
+the repair for every endpoint left under the margin with more than 100 ps of
+setup slack, brought hold at FF to +5.0 ps in a run of the global-route step
+outside ``make``.
+
+SLVT clock buffers
+~~~~~~~~~~~~~~~~~~
+
+The last trial kept the passes and the bank feed and built the tree from
+SLVT buffers: ``BUFx4``, ``BUFx8`` and ``BUFx12_ASAP7_75t_SL`` for the tree
+builder, ``BUFx16f_ASAP7_75t_SL`` at the clock pins, and
+``BUFx12_ASAP7_75t_SL`` for the banks and their feed. All 2,080 clock
+buffers are SLVT, and the 437 clock gates stay RVT::
+
+    [INFO CTS-0036]  inserted 57 delay buffers
+    clock tree: pass 1, 14 of 57 delay buffers taken out, target 336.8 ps, registers 301.0 to 390.0 ps
+    clock tree: pass 2, 3 of 43 delay buffers taken out, target 337.7 ps, registers 301.6 to 369.6 ps
+    clock tree: pass 3, 1 of 40 delay buffers taken out, target 337.7 ps, registers 301.6 to 369.6 ps
+    clock tree: pass 4, 0 of 39 delay buffers taken out, target 337.7 ps, registers 301.6 to 369.6 ps
+    [INFO RSZ-0032] Inserted 2294 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure at global route (SS unless named)
+     - base
+     - passes and bank feed
+     - and SLVT clock buffers
+   * - registers
+     - 336.6 to 442.0 ps
+     - 337.1 to 416.1 ps
+     - 295.7 to 363.3 ps
+   * - skew at SS, FF, TT
+     - 105.4, 66.2, 76.5 ps
+     - 79.0, 55.0, 61.9 ps
+     - 67.6, 51.2, 53.0 ps
+   * - banks ahead of the registers' mean, least
+     - -13.5 ps
+     - 62.3 ps
+     - 54.8 ps
+   * - delay buffers inserted, taken out
+     - 61, none
+     - 61, 30
+     - 57, 18
+   * - hold buffers kept, after the tree and at global route
+     - 1,662, 143
+     - 2,523, 155
+     - 2,294, 234
+   * - cells, SLVT share
+     - 52,373, 5.0%
+     - 51,447, 5.2%
+     - 51,264, 9.8%
+   * - setup worst at SS, hold worst at SS and FF
+     - +0.4, +15.3, +3.7 ps
+     - +0.2, +13.9, -4.9 ps
+     - +0.1, +14.0, +1.5 ps
+   * - usage, overflow
+     - 46.04%, 0
+     - 45.27%, 0
+     - 45.24%, 0
+
+The hold buffers at global route are counted as the ``hold`` cells kept in
+the database, since the repair printed no count. With SLVT buffers both of
+the plan's targets are met at global route, with 37 ps to spare on
+insertion and 12 ps on skew. The hold miss at column 58 is gone (+17.2 ps),
+since the launch and capture gates now stand 26 ps apart rather than 50,
+but the same undo leaves two other scan inputs at +1.5 and +2.1 ps. The
+worst clock pin slew on the global route's wires is 69.2 ps at SS, against
+68.7 ps in the base. Power was not measured, and SLVT leaks more.
+
+None of these variants was routed, extracted or signed off. The figures come
+from the project's clock report method on a global route run again on each
+saved database, and the slack from the flow's own stage summaries. The
+rule's thresholds and the 50 ps lead were chosen on this one placement. The
+tree change of the last trial is kept in ``runs/clock-tree-trial.diff``
+against the flow of commit 8fa7a2c. The flow of that commit does not
+contain it, and its layout keeps the tree that the plan describes. Taking
+the change into the flow needs a full build to signoff, with the hold left
+by the undone buffers followed into the ECO rounds.

@@ -409,6 +409,15 @@ Runs
      - 0
      - not run
      - not read
+   * - passes, bank feed and SLVT clock buffers (same record)
+     - work tree after 8fa7a2c
+     - global route
+     - 0.0 (worst +0.1)
+     - 0
+     - met (+1.5 ps at FF, under the 5 ps margin)
+     - 0
+     - not run
+     - not read
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation
