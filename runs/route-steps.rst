@@ -876,3 +876,65 @@ The layout was not built from an empty build folder in one run. Synthesis
 to the clock gate stage came from the empty-folder build of commit d90f6d0,
 whose inputs to those stages are the same, and ``make signoff`` ran the new
 stages, the final stage and signoff on top of it at eight threads.
+
+Empty-folder build
+------------------
+
+Run: ``make signoff`` on a clean clone of commit 8fa7a2c, whose flow is
+that of 82abb93, with an empty build folder, at eight threads.
+
+Every stage repeated the earlier build exactly. The databases after
+placement, the tree, global route, each ECO round, the clock gate stage, the
+slew stage, the third round and the final stage, and the final netlist, have
+the same SHA-1 as before. The GDS differs only in the dates of its library
+and structure records (1 BGNLIB and 195 BGNSTR records). The router's pass
+counts in the route stage are the same (22,403, 2,473, 148, 19, 2, 1, 1, 1, then
+0), and so are the ECO rounds' edits. The signoff run ended::
+
+    PASS  slack        36 of 36 items passed, 131 s
+    PASS  clocks       16 of 16 items passed, 976 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS pheasant_bru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv`` again without a change. The lock check is not
+applicable in the clone, which has no locked limits beside it, and
+``signoff lock`` passes in the working checkout. The project's own checks
+read the same figures as on the layout of 82abb93 (utilization 60.2% of the
+L, SLVT 5.5% of 52,875 cells, scan shift through all sixteen chains, the
+reset simulation, and ``core_clk`` at 329.5 to 447.6 ps at SS), and ``make
+views`` passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - stage
+     - time (minutes)
+   * - synthesis
+     - 2.5
+   * - floorplan
+     - 1.5
+   * - placement
+     - 7.8
+   * - clock tree
+     - 4.6
+   * - global route
+     - 5.5
+   * - detailed route
+     - 47.3
+   * - two ECO rounds
+     - 82.7
+   * - clock gate stage
+     - 3.5
+   * - slew stage
+     - 33.6
+   * - third ECO round
+     - 24.1
+   * - fill, final report and GDS
+     - 4.4
+   * - signoff run
+     - 16.3
+   * - own checks and views
+     - 9.1
+   * - total
+     - 242.8

@@ -363,6 +363,17 @@ Runs
      - 0
      - as above
      - 59.7% of the L
+   * - ``make signoff`` in an empty build folder on a clean clone
+       (Detailed route pass by pass, Empty-folder build)
+     - 8fa7a2c
+     - signoff, SIGNOFF PASS, 27 passed (lock not applicable in the clone)
+     - +7.1 (SS, func, signoff)
+     - 0
+     - +5.9 ps at FF, met
+     - 0
+     - 0 router violations in every stage; ``routing``, ``drc`` and
+       ``lvs`` pass
+     - 59.7% of the L
    * - tree and global route at four threads, flow unchanged (Clock tree
        and the first global route, Delay buffers of the tree builder)
      - 8fa7a2c

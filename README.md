@@ -13,19 +13,18 @@ checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
 The routing layers of the same layout are drawn in `runs/detailed-route.png`.
 
-The layout of commit 82abb93 gives **SIGNOFF PASS** (28 checks passed), and
-the project's own checks pass on it. The block is not yet signed off,
-because that verdict did not come from one `make signoff` in an empty build
-folder. The stages from synthesis to the clock gate stage come from the
-empty-folder build of commit d90f6d0, whose inputs to those stages are the
-same, and the slew stage, the third ECO round, the final stage and `make
-signoff` ran on top of them. Release 2.0 is made from this layout (section
-Release 2.0).
+The block is signed off. `make signoff` in an empty build folder on a clean
+clone of commit 8fa7a2c gives **SIGNOFF PASS** (27 checks passed), and the
+project's own checks and the views pass on the same database. The run took
+4 hours 3 minutes at eight threads, and its routed database is the same, bit
+for bit, as that of the layout of commit 82abb93, from which Release 2.0 is
+made (section Release 2.0).
 
 ## Targets and results
 
-Figures marked "signoff" come from the signoff run of `make signoff` on the
-layout of commit 82abb93, the others from the runs named.
+Figures marked "signoff" come from the signoff run of `make signoff` in an
+empty build folder on commit 8fa7a2c, whose layout is that of commit 82abb93,
+and the others from the runs named.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -34,18 +33,18 @@ layout of commit 82abb93, the others from the runs named.
 | reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
 | checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
 | size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.2% routed now | 262ef59 (freeze), 82abb93 (own check) |
-| SLVT share | at most 28% | 5.5% of 52,875 cells | 82abb93, own check on the routed netlist |
+| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.2% routed now | 262ef59 (freeze), 8fa7a2c (own check) |
+| SLVT share | at most 28% | 5.5% of 52,875 cells | 8fa7a2c, own check on the routed netlist |
 | setup at SS with OCV | met in both modes | `func` +7.1 ps (`rn_tag_req` into a CSR counter; the kill mask into queue 9's clear gate +17.3 ps), `shift` +487.7 ps | signoff |
 | hold at SS, TT and FF | met | +5.9 ps at FF, +12.6 ps at TT, +18.7 ps at SS, in `func` and `shift` | signoff |
 | signal slew | at most 320 ps | no pin over at any corner | signoff |
 | static IR drop | at most 2.5% per rail | 1.34% (9.35 mV), banks at 3 mW each | signoff |
 | power | not specified | 71.0 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
 | clock slew at TT | at most 60 ps | 52.9 ps, worst of 11,753 register clock pins | signoff |
-| `core_clk` skew at the registers | 80 ps at SS (plan) | 118.1 ps (329.5 to 447.6 ps) | 82abb93, own clock report |
+| `core_clk` skew at the registers | 80 ps at SS (plan) | 118.1 ps (329.5 to 447.6 ps) | 8fa7a2c, own clock report |
 | DRC | clean | no class beyond a stock block's | signoff |
 | LVS | clean | clean | signoff |
-| router violations | none | none, in the route stage, both ECO rounds, the slew stage and the third round | 82abb93, runs/route-steps.rst |
+| router violations | none | none, in the route stage, both ECO rounds, the slew stage and the third round | 8fa7a2c, `make signoff` |
 | mutants caught | 85% general, 70% control | 93.3%, 90% | signoff |
 | coverage | 90% lines and branches | 100%, 100% | signoff |
 
@@ -86,48 +85,56 @@ Closed:
   buffers, resizes or splits by rule each net over 290 ps and each register
   clock leaf over 62 ps at SS, and a third ECO round (`make eco3`) repairs
   the hold that the faster drivers cost (runs/route-steps.rst).
-- setup, hold, slew and clock slew at every corner in both modes, with
-  SIGNOFF PASS on the layout of commit 82abb93
+- setup, hold, slew and clock slew at every corner in both modes
+- sign-off: `make signoff` in an empty build folder on commit 8fa7a2c gives
+  SIGNOFF PASS, and the project's own checks and the views pass
 
 Open:
 - skew at the registers is 118.1 ps at SS against the plan's 80 ps, and
   insertion delay 447.6 ps against 400 ps (own clock report). Both are the
   plan's targets for the tree, not limits of the specification, and
-  signoff's clock checks pass.
-- `make signoff` from an empty build folder on commit 82abb93 (about four
-  and a half hours) has not been run. The layout above shares its first
-  stages with the empty-folder build of commit d90f6d0.
+  signoff's clock checks pass. Trials to global route that take the tree
+  builder's overshooting delay buffers out, feed banks 4 to 7 from higher
+  up and use SLVT clock buffers meet both targets there (67.6 ps, 363.3 ps),
+  but have not been routed or signed off (runs/clock-tree.rst).
 
 `signoff/pending` is empty. The records of the runs, and the table of them,
 are in `runs/`.
 
-`make signoff` on the layout of commit 82abb93 ran with `signoff/pending`
-emptied, and gave:
+`make signoff` in an empty build folder, on a clean clone of commit 8fa7a2c,
+gave:
 
-    SIGNOFF PASS pheasant_bru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pheasant_bru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-with the figures in `runs/signoff.csv`. Its own checks and `make views`
-passed on the same database. The layout of commit d90f6d0, the same flow
-without the slew stage and the third round, gave SIGNOFF OPEN with 26
-checks passed (open: clocks, electrical).
+and wrote the same figures to `runs/signoff.csv` as before. The clone has no
+locked limits beside it, so the lock check had nothing to compare there.
+`signoff lock` in the working checkout gives LOCK PASS, and the earlier
+`make signoff` on the layout of commit 82abb93, which ran there, gave
+SIGNOFF PASS with 28 checks passed, the lock among them. The project's own
+checks and `make views` passed on the same database. The layout of commit
+d90f6d0, the same flow without the slew stage and the third round, gave
+SIGNOFF OPEN with 26 checks passed (open: clocks, electrical).
 
 ## Release 2.0
 
 Release 2.0 is commit ab00ba9, released from the routed database of commit
-82abb93, which passes the release bars. The commits after 82abb93 add only
-records and documents. The views that `make views` builds from that database are the
-hand-off, and "Pheasant-BRU integration notes" carries their figures.
+82abb93, which passes the release bars and is signed off. The commits after
+82abb93 add only records and documents. The views that `make views` builds
+from that database are the hand-off, and "Pheasant-BRU integration notes"
+carries their figures.
 
 | run | verdict |
 |---|---|
 | `make signoff` (layout of 82abb93, `signoff/pending` empty) | SIGNOFF PASS, 28 checks passed (recorded in `runs/signoff.csv`); the project's own checks and the views passed |
 | `signoff run signoff/pheasant_bru.toml --release` on ab00ba9 | SIGNOFF PASS, 29 checks passed, the record among them (21 figures equal to `runs/signoff.csv`) |
+| `make signoff` in an empty build folder on 8fa7a2c | SIGNOFF PASS, 27 checks passed (lock not applicable in the clean clone; `signoff lock` passes in the working checkout); the project's own checks and the views passed |
 
-The database shares its stages up to the clock gate stage with the
-empty-folder build of commit d90f6d0, and was not rebuilt from an empty
-build folder in one run. The design counts as signed off only once `make
-signoff` from an empty build folder gives SIGNOFF PASS, and that run is
-still to be made.
+The released database was first built on top of earlier stages, not in one
+run. The empty-folder build of commit 8fa7a2c, whose flow is that of
+82abb93, repeated every stage exactly. Each stage's database, `6_final.odb`
+among them, and the final netlist have the same SHA-1 as the earlier
+build's, and the GDS differs only in the dates of its library and structure
+records.
 
 ## Release 1.0
 
