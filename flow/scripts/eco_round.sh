@@ -1,7 +1,8 @@
 #!/bin/bash
 # One ECO round on a routed database: extraction, repair, then the router on
 # the changed nets and their neighbours, run again with more nets cleared
-# while it stops on a pin without an access point (DRT-1231).
+# while it stops on a pin without an access point (DRT-1231) or ends its
+# passes with violations (flow/scripts/eco_attempts.sh).
 # usage: eco_round.sh ROUND INPUT_ODB
 # The caller exports FLOW_HOME, DESIGN_CONFIG, WORK_HOME, NUM_CORES, NUM_TAGS,
 # DONT_USE_CELLS, RESULTS and LOGS.
@@ -9,7 +10,7 @@ set -euo pipefail
 round=$1
 input=$2
 scripts=$(cd "$(dirname "$0")" && pwd)
-attempts=4
+attempts=6
 
 # Repair margins in ps. The first round leaves room for the spread that new
 # wires bring; the second starts from a route that already holds most fixes.
@@ -41,22 +42,22 @@ if grep -q ' 0 nets to route again' "$LOGS/5_2_eco${round}_repair.log"; then
 fi
 
 export ECO_IN=5_2_eco${round}_repaired.odb ECO_OUT=5_2_eco${round}.odb ECO_RIP=$RESULTS/5_2_eco${round}_rip.txt
-rm -f "$ECO_RIP"
+export ECO_RIP_BOXES=$RESULTS/5_2_eco${round}_rip_boxes.txt
+rm -f "$ECO_RIP" "$ECO_RIP_BOXES"
 touch "$ECO_RIP"
+source "$scripts/eco_attempts.sh"
 for attempt in $(seq 1 $attempts); do
   log=$LOGS/5_2_eco${round}_route_$attempt.log
+  export ECO_DRC=${log%.log}_drc.rpt
   orfs run RUN_SCRIPT="$scripts/eco_route.tcl" RUN_LOG_NAME_STEM=5_2_eco${round}_route_$attempt || true
   if grep -q '^eco route done' "$log"; then
     echo "eco round $round: routed in attempt $attempt"
     exit 0
   fi
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -1)
-  if [ -z "$pin" ]; then
-    echo "eco round $round: attempt $attempt failed without DRT-1231, see $log" >&2
+  eco_next_attempt "eco round $round: attempt $attempt" "$log" "$ECO_DRC" || {
+    echo "eco round $round: attempt $attempt failed, see $log" >&2
     exit 1
-  fi
-  echo "eco round $round: attempt $attempt stopped at $pin" >&2
-  echo "${pin%/*}" >> "$ECO_RIP"
+  }
 done
 echo "eco round $round: no route after $attempts attempts" >&2
 exit 1
