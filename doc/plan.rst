@@ -446,7 +446,16 @@ from registers at the mean, so its lead is measured against the mean
 arrival of the registers that drive its ``wd_in`` pins. The banks that are
 then less than 65 ps ahead at SS get a feed buffer, one for each branch
 that their buffers hang on, placed beside the branch's driver and moved up
-one stage at a time until each of its banks is 65 ps ahead. In the tree of
+one stage at a time until each of its banks is 65 ps ahead. A stage moves
+the lead by 25 to 35 ps, so a feed can stop far over the target. While its
+banks lead by more than 73 ps in the tree step's estimate, a
+BUFx2_ASAP7_75t_SL goes ahead of the feed, beside the branch's driver, one
+at a time, each taking 16 to 17 ps off. It is kept only while the least of
+them stays at 65 ps. The 73 ps are the 100 ps upper end less the 27 ps by
+which the routed wires read more lead than the estimate at most, on the
+detailed route of commit 3c5236d. The feed's output net is named apart from
+its buffer (``bank_clock_feed_net_N``), since with the two alike the
+extracted SPEF loses coupling nodes on the net. In the tree of
 Release 2.0, read after the tree was built, banks 0 to 3 led their write
 registers by 28 to 37 ps and banks 4 to 7 trailed them by 35 to 47 ps.
 

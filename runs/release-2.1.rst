@@ -406,6 +406,157 @@ routed result was not extracted, and round 2 and the later stages were not
 run. With these 226 the hold buffers stand at about 2,464, above half of
 Release 2.0's 4,533.
 
+Empty-folder build of commit 5b6dac6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean clone of commit 5b6dac6 (the flow of
+3c5236d) in an empty build folder at eight threads. It stopped in the first
+ECO round, 2 h 4 min in. Stage ends, from the start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - minutes
+     - end
+   * - setup, synthesis, floorplan
+     - 2
+     - 0:02
+   * - placement
+     - 5
+     - 0:07
+   * - clock tree
+     - 5
+     - 0:12
+   * - global route
+     - 3
+     - 0:15
+   * - detailed route
+     - 27
+     - 0:42
+   * - first ECO round: extraction and repair, then four route attempts
+     - 82
+     - 2:04, stopped
+
+Up to global route the stages gave the figures of the scratch run above
+(setup +0.2 ps, hold +5.0 ps, 50,404 cells, 2,238 hold buffers, none on
+bank pins). The detailed route did not repeat the route of commit 3c5236d:
+its first pass left 22,283 violations where that one left 22,079, and its
+twelve passes ended with two, where that one ended with none. The route
+stage's step list does not stop on violations that it leaves, and the stage
+passed::
+
+    route step 11: 2 violations after 20 s (7 -5 8 64 64 80 0.95 0 0)
+    route steps: 12 run, 2 violations
+
+Both are M2 spacing violations of one net, ``_32994_``, 13 nm from the
+notch's obstruction at x = 100.116 um (y = 112.2 and 133.6 um). Its global
+route runs on M3 for 24 um in the column of global-route cells from 99.75
+to 100.32 um, which the notch's edge cuts: the rows end at 99.036 um, and
+the column's few M3 tracks west of the edge lie next to the obstruction.
+
+Extracted in the ECO round, before its repair, the route read setup
+-74.8 ps (TNS -587 ps) at SS, hold -0.04 ps at FF and up to 424.0 ps of
+slew. The project's clock report on the same wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (route stage, extracted)
+     - SS
+     - FF
+   * - registers
+     - 290.1 to 360.9 ps, 70.8 ps
+     - 180.0 to 234.2 ps, 54.2 ps
+   * - banks ahead of their write registers
+     - 82.4 to 122.9 ps
+     - 48.7 to 78.6 ps
+   * - banks ahead of the registers' mean
+     - 86.5 to 126.0 ps
+     - 53.7 to 79.9 ps
+
+The ECO round's repair gave 353 cells. Its router stopped three times on a
+pin without an access point (DRT-1231), each a scan-enable pin of a
+register beside the repair's cells. The first attempt named two pins, but
+the round cleared only the first named, so the second attempt stopped at
+the other. The fourth attempt routed every changed net and ended its passes
+with the route stage's two violations at the notch, and the round stopped
+there. Since commit 6ec77c6 an attempt clears every pin that the one before
+named, and the nets at and around each violation that it left, and a round
+has six attempts (``flow/scripts/eco_attempts.sh``).
+
+Feed nets named like their buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step names each bank feed's buffer and its output net alike,
+``bank_clock_feed_N``. The extractor's SPEF then gives the coupling nodes
+of other nets on a feed net the buffer's index in its name map, and the
+timer drops them as pins of the buffer that do not exist: 509 nodes, with a
+warning each (STA-1652), in the route stage's SPEF. With the four feed nets
+renamed in the database and in the SPEF's own entries, 178 of those
+coupling nodes are still dropped, since the extractor wrote them with the
+buffer's index. The banks' arrivals moved by at most 1.8 ps at SS, so the
+figures above stand, but every reader of such a SPEF loses those coupling
+capacitances. Whether sign-off's own extraction of the layout has the same
+entries was not checked, since sign-off was not run on it. The feed's net needs a name of its own
+in the tree step, which changes the tree stage and so needs a new build.
+
+Delay buffers ahead of the bank feeds (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feeds of banks 1 and 3 and of banks 4 to 6 stop one whole stage over
+the 65 ps target. A trial puts a BUFx2_ASAP7_75t_SL ahead of a feed, beside the branch's driver, while
+its banks lead by more than 73 ps in the tree step's estimate (the plan's
+100 ps less the 27 ps by which the routed wires read more on commit
+3c5236d), and keeps it
+only while the least of them stays at 65 ps. A buffer after the feed, in
+front of the banks, drove their long wire and took more than the stage
+back, so every one was undone. Ahead of the feed, each buffer moves its
+banks by 16 to 17 ps::
+
+    clock tree: bank_clock_feed_1, a delay buffer would take its banks from 78.6 80.0 to 62.9 64.3 ps, not kept
+    clock tree: bank_clock_feed_2, a delay buffer would take its banks from 72.9 80.1 76.9 to 57.3 64.5 61.2 ps, not kept
+
+It ran from the release build's placement in a scratch clone, through the
+tree and global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - flow of commit 5b6dac6
+     - with the delay buffers
+   * - banks ahead of their write registers, tree step's estimate at SS
+     - 68.7 to 97.6 ps
+     - 69.2 to 80.1 ps (one buffer on each of two feeds)
+   * - setup worst at SS, TNS, global route
+     - +0.2 ps, 0
+     - -12.5 ps, -45.5 ps
+   * - hold worst at FF, global route
+     - +5.0 ps
+     - +5.0 ps
+   * - hold buffers of the tree step's repair
+     - 2,072
+     - 2,097
+   * - standard cells at global route
+     - 50,404
+     - 50,383
+
+Both worst setup paths lead into queue 9's clear gate, far from the banks,
+so the 12.7 ps lost there comes from the repair's different choices, not
+from the bank clocks. The trial was not routed, since the detailed router
+needs more memory than the release build left free. On the release build's
+route, extracted, the banks read 11.3 to 27.0 ps more than the estimate
+(banks 1 and 3, on the feed near the root, the most). Bank by bank, the
+trial's banks would read about 82 to 106 ps there, banks 1 and 3 still over
+the 100 ps end. The step is in the flow since the commit that added this
+section, with each feed's net named apart from its buffer (above); run
+again to global route that way, it gave the same figures. It has not been
+routed.
+
 Stock drop analysis
 -------------------
 

@@ -249,7 +249,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # buffers hang on, moved up a stage at a time until the least of them is
 # 65 ps ahead. It stands beside the branch's driver: four bank clock buffers
 # hung on a branch with their long wires made the registers below it 14 ps
-# later.
+# later. A feed's output net is named apart from its buffer: with the two
+# alike, the extractor's SPEF gave other nets' coupling nodes on the net the
+# buffer's index, and the timer dropped them.
 proc bank_clock_pin {index} {
   get_pins -of_objects [get_nets bank_clock_$index] -filter "direction==input"
 }
@@ -285,6 +287,8 @@ proc place_beside {inst net} {
 
 # banks short of the lead, grouped by the branch that their buffers hang on
 set lead_target 65.0
+set lead_ceiling 73.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set groups [dict create]
 for {set index 0} {$index < [llength $::banks]} {incr index} {
   set ::write_clocks($index) [write_register_clocks $index]
@@ -295,7 +299,7 @@ for {set index 0} {$index < [llength $::banks]} {incr index} {
 set feeds 0
 dict for {branch_name short} $groups {
   set feed [odb::dbInst_create $block $buffer_master bank_clock_feed_$feeds]
-  set feed_net [odb::dbNet_create $block bank_clock_feed_$feeds]
+  set feed_net [odb::dbNet_create $block bank_clock_feed_net_$feeds]
   $feed_net setSigType CLOCK
   set branch [$block findNet $branch_name]
   [$feed findITerm A] connect $branch
@@ -316,6 +320,38 @@ dict for {branch_name short} $groups {
     place_beside $feed $branch
     estimate_parasitics -placement
   }
+  # The walk moves a whole stage, 25 to 35 ps, so a group can stop far over
+  # the target, and the routed wires read 15 to 27 ps more lead than this
+  # estimate (runs/release-2.1.rst). While the group leads by more than
+  # lead_ceiling, one more delay buffer goes ahead of the feed, beside the
+  # branch's driver, so that the feed still drives the long wire to the
+  # banks. It is kept only while the least of them stays at lead_target.
+  set delays 0
+  while {[tcl::mathfunc::max {*}[lmap index $short {bank_lead $index}]] > $lead_ceiling} {
+    set before [lmap index $short {format %.1f [bank_lead $index]}]
+    set delay [odb::dbInst_create $block $delay_master bank_clock_feed_${feeds}_delay_$delays]
+    set delay_net [odb::dbNet_create $block bank_clock_feed_net_${feeds}_delay_$delays]
+    $delay_net setSigType CLOCK
+    set head [[$feed findITerm A] getNet]
+    [$feed findITerm A] disconnect
+    [$delay findITerm A] connect $head
+    [$delay findITerm Y] connect $delay_net
+    [$feed findITerm A] connect $delay_net
+    place_beside $delay $head
+    estimate_parasitics -placement
+    set after [lmap index $short {format %.1f [bank_lead $index]}]
+    if {[tcl::mathfunc::min {*}$after] < $lead_target} {
+      puts "clock tree: bank_clock_feed_$feeds, a delay buffer would take its banks from $before to $after ps, not kept"
+      [$feed findITerm A] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      [$feed findITerm A] connect $head
+      estimate_parasitics -placement
+      break
+    }
+    incr delays
+  }
+  puts "clock tree: bank_clock_feed_$feeds on [$branch getName] with $delays delay buffers"
   incr feeds
 }
 for {set index 0} {$index < [llength $::banks]} {incr index} {
