@@ -33,13 +33,13 @@ CHECK_SCRIPTS := flow/scripts/check_placed.tcl
 SYNTH_SCRIPTS := flow/scripts/synth_keep.tcl
 CTS_INPUTS := flow/cts.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_summary.tcl)
 GRT_INPUTS := flow/route.mk flow/scripts/grt_pre.tcl flow/scripts/grt_post.tcl flow/scripts/hold_at_loads.tcl flow/scripts/stage_summary.tcl
-ROUTE_INPUTS := flow/route.mk flow/scripts/route_pre.tcl flow/scripts/route_steps.tcl
+ROUTE_INPUTS := flow/route.mk flow/scripts/route_pre.tcl flow/scripts/route_steps.tcl flow/scripts/notch_guides.tcl
 FINISH_INPUTS := flow/finish.mk flow/scripts/final_pre.tcl flow/scripts/final_post.tcl flow/scripts/stage_summary.tcl
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/constraints/pheasant_bru.sdc $(SYNTH_SCRIPTS)
 VIEWS_SCRIPTS := $(wildcard flow/scripts/views_*.tcl)
-ECO_SCRIPTS := $(addprefix flow/scripts/,eco_round.sh eco_attempts.sh eco_extract.tcl eco_repair.tcl eco_edits.tcl hold_at_loads.tcl eco_route.tcl route_steps.tcl)
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_round.sh eco_attempts.sh eco_extract.tcl eco_repair.tcl eco_edits.tcl hold_at_loads.tcl eco_route.tcl route_steps.tcl notch_guides.tcl)
 GATES_SCRIPTS := flow/scripts/eco_extract.tcl flow/scripts/eco_gates.tcl
-ELECTRICAL_SCRIPTS := $(addprefix flow/scripts/,eco_electrical.sh eco_attempts.sh eco_extract.tcl eco_electrical.tcl eco_edits.tcl eco_route.tcl route_steps.tcl)
+ELECTRICAL_SCRIPTS := $(addprefix flow/scripts/,eco_electrical.sh eco_attempts.sh eco_extract.tcl eco_electrical.tcl eco_edits.tcl eco_route.tcl route_steps.tcl notch_guides.tcl)
 FLOORPLAN_INPUTS := flow/floorplan.mk $(wildcard flow/*.csv) \
 	$(filter-out $(SYNTH_SCRIPTS) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(CHECK_SCRIPTS) \
 	$(CTS_INPUTS) $(GRT_INPUTS) $(ROUTE_INPUTS) $(FINISH_INPUTS) $(VIEWS_SCRIPTS) $(ECO_SCRIPTS) $(GATES_SCRIPTS) $(ELECTRICAL_SCRIPTS),$(wildcard flow/scripts/*.tcl))

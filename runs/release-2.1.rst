@@ -487,6 +487,67 @@ there. Since commit 6ec77c6 an attempt clears every pin that the one before
 named, and the nets at and around each violation that it left, and a round
 has six attempts (``flow/scripts/eco_attempts.sh``).
 
+The same build folder then ran ``make signoff`` on commit 6ec77c6, whose
+stages up to the route had the same inputs and were up to date. The ECO
+round's extraction and repair gave the same result as before: setup from
+-74.8 to +12.4 ps and hold from -0.04 to +8.0 ps before legalisation, with
+278 hold buffers among the 353 cells; the step beside the loads found
+nothing. Its route attempts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - attempt
+     - minutes
+     - end
+   * - 1
+     - 16
+     - DRT-1231 at two scan-enable pins, both cleared for the next (533
+       more nets)
+   * - 2
+     - 19
+     - DRT-1231 at a third, ``u_checkpoint.write_map[8]`` (800 nets)
+   * - 3
+     - 34
+     - every pass run, 12 violations after the seventh and 2 after the
+       twelfth: the two M2 spacing violations at the notch, their nets and
+       the nets around them cleared for the next (1,023 nets)
+   * - 4
+     - 32
+     - the same two violations, at the same places
+
+The build was stopped there, 1 h 41 min after it was resumed. Clearing the
+wires does not help, since the net's guide keeps it in the column that the
+notch cuts.
+
+Guides clear of the notch's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/notch_guides.tcl``, run before the route stage's router and
+before each ECO route, moves the guides of every net without a port that a
+vertical guide takes through the column of global-route cells cut by the
+notch's west edge one column west, and joins them to the net's other guides.
+On the ECO round's repaired database it moves 23 guides of 4 nets. A first
+version moved only the vertical guides, and the router stopped reading the
+guides (DRT-0229), since the single-cell guides that join the layers stayed
+in the column.
+
+The route of the fifth attempt was run by hand on that database, with the
+three cells and the violations that the earlier attempts had named, and the
+guides moved. It routed in 33 minutes, with no pin short of an access point
+and no violation left::
+
+    notch guides: 23 guides of 4 nets moved one cell off the notch's west edge
+    route step 7: 8 violations after 7 s (7 -4 8 32 32 80 0.95 0 0)
+    route step 8: 0 violations after 190 s (7 -6 8 32 32 80 0.95 0 0)
+    route steps: 9 run, 0 violations
+    eco route done
+
+Its result was not extracted, and the second round and the later stages
+were not run. The route stage itself has not been run with the guides
+moved.
+
 Feed nets named like their buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -506,6 +506,47 @@ Runs
      - 0
      - 0 router violations
      - 50,404 cells, 2,238 hold buffers
+   * - delay buffers ahead of the bank feeds (Clock tree to the plan, and
+       what it costs, section Delay buffers ahead of the bank feeds)
+     - 94e2d3d, before it in a scratch clone
+     - global route
+     - -12.5
+     - -45.5
+     - met (+5.0 ps at FF)
+     - 0
+     - not run
+     - 50,383 cells
+   * - empty-folder build (same record, section Empty-folder build of
+       commit 5b6dac6)
+     - 5b6dac6
+     - detailed route, extracted, before the ECO
+     - -74.8
+     - -587
+     - -0.04 ps at FF
+     - 0
+     - 2 router violations (M2 spacing at the notch's edge)
+     - 50,404 cells, 2,238 hold buffers
+   * - its first ECO round, then resumed with the attempts' fix (same
+       section)
+     - 5b6dac6, then 6ec77c6
+     - first ECO round, repair (route not finished)
+     - +12.4 (before legalisation)
+     - 0
+     - +8.0 ps
+     - 
+     - 2 router violations after four attempts each time; stopped
+     - 353 cells added, 278 of them hold buffers
+   * - the same round's route with the guides off the notch's edge (same
+       record, section Guides clear of the notch's edge)
+     - the commit that added that section, by hand on 6ec77c6's repaired
+       database
+     - first ECO round, routed
+     - not read
+     - not read
+     - not read
+     - 
+     - 0 router violations
+     - 353 cells added
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -97,6 +97,10 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $extra] cells and $boxes violations from earlier attempts, $::ripped more nets lose their wires, $bare nets to route"
 
+# guides clear of the notch's edge, the new nets' among them
+source [file join [file dirname [info script]] notch_guides.tcl]
+notch_guides $block
+
 set drc_report [expr {[info exists ::env(ECO_DRC)] ? $::env(ECO_DRC) : "$::env(REPORTS_DIR)/5_2_eco_drc.rpt"}]
 detailed_route -single_step_dr -output_drc $drc_report -verbose 1
 # ripup mode 3: only the nets without wires, around the others' wires

@@ -19,3 +19,7 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "route: $cleared gated clock nets at default spacing, $kept trunk nets keep the clock rule"
+
+# guides clear of the notch's edge (flow/scripts/notch_guides.tcl)
+source [file join [file dirname [info script]] notch_guides.tcl]
+notch_guides $block

@@ -20,8 +20,9 @@ took 4 hours 3 minutes at eight threads, and its routed database is the
 same, bit for bit, as that of the layout of commit 82abb93, from which
 Release 2.0 is made (section Release 2.0). The flow on the main branch has
 since changed the clock tree for Release 2.1 (section Release 2.1). Its
-layout has been taken to detailed route but not through the ECO stages or
-`make signoff`, so the main branch's layout is **not signed off**.
+layout has been taken to detailed route and into the first ECO round, but
+not through `make signoff`, so the main branch's layout is **not signed
+off**.
 
 ## Targets and results
 
@@ -108,9 +109,18 @@ Open:
   and extracted database of commit 3c5236d, before any ECO, the registers
   read 290.5 to 361.3 ps at SS (70.8 ps of skew), with 50,404 cells
   (runs/release-2.1.rst). Five of the eight banks lead the registers that
-  write them by 105 to 123 ps there, over the plan's 100 ps. The ECO
-  stages, the final stage, `make signoff` and the release have not been
-  run on the new flow, and power was measured only on Release 2.0's.
+  write them by 105 to 123 ps there, over the plan's 100 ps; a delay buffer
+  ahead of a feed, added since, brings the tree step's estimate from 68.7
+  to 97.6 ps down to 69.2 to 80.1 ps, but has not been routed. An
+  empty-folder `make signoff` of commit 5b6dac6 stopped in the first ECO
+  round: its route stage left two M2 spacing violations at the notch's
+  edge, which no ECO attempt could clear, and each attempt that stopped on
+  a pin without an access point (DRT-1231) cost 16 to 19 minutes. The ECO
+  attempts now clear every pin named and the nets at each violation left,
+  and the guides of nets along the notch's west edge move one column west
+  before each route. The ECO stages after the first round's route, the
+  final stage, `make signoff` and the release have not been run on the new
+  flow, and power was measured only on Release 2.0's.
 
 `signoff/pending` is empty. The records of the runs, and the table of them,
 are in `runs/`.
@@ -136,6 +146,21 @@ Release 2.0's flow rebuilt from an empty build folder, measured with the same
 reports as the new flow (runs/release-2.1.rst). Release 2.0 is still built
 from its own commit: check out commit 8fa7a2c and run `make signoff` in an
 empty build folder, which repeats its layout exactly.
+
+The new flow's empty-folder build of commit 5b6dac6 reached these stages
+(runs/release-2.1.rst, section Empty-folder build of commit 5b6dac6):
+
+| stage | minutes | result |
+|---|---|---|
+| setup, synthesis, floorplan | 2 | |
+| placement | 5 | 562 hold buffers of its repair taken out again |
+| clock tree | 5 | banks 68.7 to 97.6 ps ahead of their write registers (estimate) |
+| global route | 3 | setup +0.2 ps, hold +5.0 ps, no overflow; 50,404 cells, 2,238 hold buffers, none on bank pins |
+| detailed route | 27 | 2 violations left (M2 spacing at the notch's edge); extracted, setup -74.8 ps, hold -0.04 ps, skew 70.8 ps (290.1 to 360.9 ps), banks 82.4 to 122.9 ps ahead |
+| first ECO round | 82, stopped | repair to setup +12.4 ps, hold +8.0 ps with 278 hold buffers; four route attempts, the last ending with the same 2 violations |
+
+Resumed in the same folder with commit 6ec77c6, the round's four attempts
+took 101 minutes and ended with the same two violations.
 
 ## Release 2.0
 
