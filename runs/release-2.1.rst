@@ -638,9 +638,12 @@ project reads its figure.
 Not run
 -------
 
-The ECO rounds, clock gate, slew and third-round stages, the final stage,
-signoff and the project's own checks were not run on the new tree, and its
-power was not measured. On the route stage's extracted wires it still has
-pins over the 320 ps slew limit (worst 400.3 ps at a matrix scan input), as
-Release 2.0's flow had there, so whether the slew stage and the third round
-are still needed is not decided.
+The first ECO round's result was not extracted, and the second round, the
+clock gate, slew and third-round stages, the final stage, signoff and the
+project's own checks were not run on the new tree, so its power was not
+measured. The route stage and the ECO rounds have not been run with the
+guides moved off the notch's edge, nor the tree step with the delay buffers
+past global route. On the route stage's extracted wires the new tree still
+has pins over the 320 ps slew limit (424.0 ps at worst on the build of
+commit 5b6dac6), as Release 2.0's flow had there, so whether the slew stage
+and the third round are still needed is not decided.

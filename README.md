@@ -220,7 +220,7 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make bench` | `signoff run` on the bench, mutants and coverage |
 | `make place` | setup, synthesis, floorplan and placement |
 | `make cts`, `make grt` | clock tree, then global route, which fails on any overflow |
-| `make route` | detailed route: the gated clock subtrees at default spacing, then up to twelve passes (`flow/scripts/route_steps.tcl`) |
+| `make route` | detailed route: the gated clock subtrees at default spacing, guides moved off the notch's west edge (`flow/scripts/notch_guides.tcl`), then up to twelve passes (`flow/scripts/route_steps.tcl`) |
 | `make final` | the ECO, clock gate, slew and third ECO stages, then fill, extraction, the final report and GDS |
 | `make eco` | two ECO rounds on the routed database (`flow/scripts/eco_round.sh`): extraction, repair of setup, hold and slew on the extracted wires (buffers on the scan inputs in the first round), then a new route of the changed nets and of the nets around the changed cells, around the other nets' wires |
 | `make gates` | clock gates whose enable has less than 10 ps of setup slack on the ECO's extracted wires are swapped in place to their SLVT flavour |
