@@ -545,8 +545,21 @@ and no violation left::
     eco route done
 
 Its result was not extracted, and the second round and the later stages
-were not run. The route stage itself has not been run with the guides
-moved.
+were not run.
+
+The same build folder then ran ``make route`` on commit 27b1a48: the tree
+step with the delay buffers, global route, and the route stage with the
+guides moved (10 guides of 2 nets). Global route gave setup -12.5 ps and
+hold +5.0 ps, as in the trial. The route stage took 39 minutes and ended
+its twelve passes (22,124, 2,420, 134, 8, 2, ... 1) with one violation::
+
+    violation type: Metal Spacing
+            srcs: net:rn_restore_target[8]
+            bbox = (100.1030, 96.1920) - (100.1160, 96.2100) on Layer M2
+
+It is again M2 spacing to the notch's obstruction, 13 nm, but on the net of
+a rename port whose pin lies on the notch's west edge, which the guide step
+leaves alone. This route was not extracted and no ECO round was run on it.
 
 Feed nets named like their buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,9 +654,9 @@ Not run
 The first ECO round's result was not extracted, and the second round, the
 clock gate, slew and third-round stages, the final stage, signoff and the
 project's own checks were not run on the new tree, so its power was not
-measured. The route stage and the ECO rounds have not been run with the
-guides moved off the notch's edge, nor the tree step with the delay buffers
-past global route. On the route stage's extracted wires the new tree still
+measured. The ECO rounds have not been run with the guides moved off the
+notch's edge, and the route stage with them still left one violation, on a
+port's net. On the route stage's extracted wires the new tree still
 has pins over the 320 ps slew limit (424.0 ps at worst on the build of
 commit 5b6dac6), as Release 2.0's flow had there, so whether the slew stage
 and the third round are still needed is not decided.

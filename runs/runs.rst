@@ -547,6 +547,16 @@ Runs
      - 
      - 0 router violations
      - 353 cells added
+   * - route stage with the delay buffers and the guides moved (same
+       record, section Guides clear of the notch's edge)
+     - 27b1a48
+     - detailed route, not extracted
+     - -12.5 (global route)
+     - -45.5 (global route)
+     - met (+5.0 ps at FF, global route)
+     - 0
+     - 1 router violation (M2 spacing at the notch, a rename port's net)
+     - 
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -160,7 +160,11 @@ The new flow's empty-folder build of commit 5b6dac6 reached these stages
 | first ECO round | 82, stopped | repair to setup +12.4 ps, hold +8.0 ps with 278 hold buffers; four route attempts, the last ending with the same 2 violations |
 
 Resumed in the same folder with commit 6ec77c6, the round's four attempts
-took 101 minutes and ended with the same two violations.
+took 101 minutes and ended with the same two violations. With the guides
+moved off the notch's west edge, the round's route ended with none. The
+route stage of commit 27b1a48, with the guides moved and the feeds' delay
+buffers, still ended with one violation of the same kind, on the net of a
+rename port on that edge, which the guide step leaves alone.
 
 ## Release 2.0
 
