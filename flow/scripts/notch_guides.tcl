@@ -8,6 +8,16 @@
 # west; the nets of the rename ports on the edge keep theirs, since their
 # pins lie on it. The notch's south edge is not treated: no violation was
 # seen there.
+#
+# The route stage of commit 27b1a48, with the guides moved, still ended with
+# one M2 spacing violation 13 nm from the notch, on the rename port net
+# rn_restore_target[8]: an M2 wire that ended in a via up to the last M3
+# track before the notch (27 nm from its edge), whose M2 end reached to
+# 100.103 um against the obstruction at 100.116 um. A track that close
+# leaves no room for the M2 end of a via on it, so notch_keep_out blocks
+# that M3 track along the notch's west edge, for every net. The next track,
+# 63 nm from the edge, keeps 18 nm of M3 spacing to the new obstruction and
+# 49 nm of M2 to the notch's.
 proc notch_box {block} {
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -70,4 +80,32 @@ proc notch_guides {block} {
     incr nets
   }
   puts "notch guides: $moved guides of $nets nets moved one cell off the notch's west edge"
+}
+
+# An M3 obstruction over the last M3 track west of the notch, along the
+# notch's west edge. Called once, before the route stage's router; the ECO
+# rounds read it with the routed database.
+proc notch_keep_out {block} {
+  lassign [notch_box $block] nx0 ny0 nx1 ny1
+  set layer [[ord::get_db_tech] findLayer M3]
+  set grid [$block findTrackGrid $layer]
+  if {[$grid getNumGridPatternsX] != 1} {
+    error "notch keep-out: M3 has [$grid getNumGridPatternsX] track patterns, one expected"
+  }
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set track [expr {$origin + (($nx0 - 1 - $origin) / $pitch) * $pitch}]
+  set x0 [expr {$track - [$layer getWidth] / 2}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {![$obstruction isSystemReserved] && [$box getTechLayer] eq $layer &&
+        [$box xMin] == $x0 && [$box xMax] == $nx0} {
+      puts "notch keep-out: already in place"
+      return
+    }
+  }
+  odb::dbObstruction_create $block $layer $x0 $ny0 $nx0 $ny1
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "notch keep-out: M3 track at %.3f um blocked from %.3f to %.3f um, %.3f to %.3f um high" \
+    [expr {double($track) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($nx0) / $dbu}] \
+    [expr {double($ny0) / $dbu}] [expr {double($ny1) / $dbu}]]
 }

@@ -23,3 +23,4 @@ puts "route: $cleared gated clock nets at default spacing, $kept trunk nets keep
 # guides clear of the notch's edge (flow/scripts/notch_guides.tcl)
 source [file join [file dirname [info script]] notch_guides.tcl]
 notch_guides $block
+notch_keep_out $block
