@@ -5,16 +5,16 @@ pheasant_bru,bench_reports_per_kcycle,8000
 pheasant_bru,bench_restore_latency_max,5
 pheasant_bru,bench_window_end_ns,2698
 pheasant_bru,bench_window_start_ns,198
-pheasant_bru,cell_area_um2,8888.07
+pheasant_bru,cell_area_um2,8730.69
 pheasant_bru,core_area_um2,23041.4
 pheasant_bru,die_area_um2,23701.8
 pheasant_bru,excepted_endpoints,1096
 pheasant_bru,exceptions,10
-pheasant_bru,hold_slack_ns,0.005865
+pheasant_bru,hold_slack_ns,0.005189
 pheasant_bru,max_delays_ns,1.25
 pheasant_bru,period_ns,1.25
-pheasant_bru,power_mw,70.9528
-pheasant_bru,setup_slack_ns,0.00707
+pheasant_bru,power_mw,72.9665
+pheasant_bru,setup_slack_ns,0.007349
 pheasant_bru,synth_cells,42491
 pheasant_bru,timed_endpoints,53724
-pheasant_bru,wire_length_um,721146
+pheasant_bru,wire_length_um,703470
