@@ -398,3 +398,29 @@ loads.
        their clocks. The plan now says so.
      - the tree step's count of swapped buffers (1,072 of the 1,074 port
        buffers)
+
+The covering runs of both tables, on Release 2.1 (``make signoff`` in an
+empty build folder on commit 78d557d, its signoff run and the project's
+clock and cell growth reports on its final database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - finding
+     - result
+   * - C1, D2
+     - banks 70.2 to 81.8 ps ahead of their write registers at SS and 39.4
+       to 50.4 ps at FF; no hold buffer on a bank pin
+   * - C2, C6
+     - registers 292.7 to 364.2 ps at SS (71.5 ps) and 181.6 to 234.0 ps at
+       FF; 286 hold buffers on scan links, against 509 in Release 2.0
+   * - C4
+     - clock slew at TT 44.2 ps at worst, of 11,753 register clock pins
+   * - C5, C7, D1
+     - signoff's hold met at every corner in both modes, +5.2 ps at FF
+   * - D7
+     - signoff's sdc and constrained checks passed
+   * - D8
+     - 1,072 of the 1,074 port buffers RVT in the routed netlist, one LVT
+       and one SLVT (cell growth report)

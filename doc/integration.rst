@@ -9,9 +9,10 @@ table. Its ports and cycle timing are specified in "Pheasant-BRU interface",
 and its floorplan, clocks and budgets in "Pheasant-BRU implementation plan".
 Widths and pin counts here are for ``NUM_TAGS`` = 80.
 
-The layout of commit 82abb93 gives SIGNOFF PASS. The measured figures in
-this document come from the signoff run on that layout, and from the
-project's own reports on the database of that run. The README lists what is
+Release 2.1's layout, built by ``make signoff`` in an empty build folder on
+commit 78d557d, gives SIGNOFF PASS. The measured figures in this document
+come from the signoff run of that build, and from the project's own reports
+on its final database. The README lists what is
 still open.
 
 Views
@@ -78,6 +79,35 @@ The models carry setup and hold arcs on the inputs, clock-to-output tables
 over load on the outputs, and the clock insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk`` and
 ``reg_clk``. The on-chip variation derates of the constraints are included.
+The clock tree path arcs of Release 2.1's models read, rise and fall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+   * - ``core_clk``
+     - SS
+     - 204.0, 220.2 ps
+     - 330.7, 349.8 ps
+   * - ``core_clk``
+     - FF
+     - 136.4, 141.5 ps
+     - 219.3, 229.5 ps
+   * - ``reg_clk``
+     - SS
+     - 58.0, 64.7 ps
+     - 61.9, 68.6 ps
+   * - ``reg_clk``
+     - FF
+     - 38.8, 39.0 ps
+     - 41.6, 42.0 ps
+
+The early arcs include the banks and the early derate, so they read below
+the earliest register of the clock report.
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``, so they have no arcs.
 The reset pins have setup arcs only, because they are asynchronous and pass a
 synchronizer inside. The model's area is the sum of the cells, not the L.
@@ -215,8 +245,8 @@ Clocks
 ------
 
 Both clocks enter at their own pin and are asynchronous to each other. Each
-pin drives one root buffer beside the pin (``core_clk_root15622`` and
-``reg_clk_root15623`` in the routed netlist), and the trees are built and
+pin drives one root buffer beside the pin (``core_clk_root15419`` and
+``reg_clk_root15420`` in the routed netlist), and the trees are built and
 propagated inside the block.
 
 .. list-table::
@@ -260,27 +290,31 @@ that connect to ports arrive within the skew below of that mean.
      - skew of the port registers
    * - ``core_clk``
      - SS
-     - 389.7 ps
+     - 319.7 ps
      - 3,636
-     - 43.1 ps (earliest 346.6 ps)
+     - 31.6 ps (earliest 288.0 ps)
    * - ``core_clk``
      - FF
-     - 228.6 ps
+     - 200.4 ps
      - 3,636
-     - 29.4 ps (latest 258.1 ps)
+     - 31.0 ps (latest 231.4 ps)
    * - ``reg_clk``
      - SS
-     - 104.4 ps
+     - 92.7 ps
      - 46
-     - 1.0 ps
+     - 0.9 ps
    * - ``reg_clk``
      - FF
-     - 57.7 ps
+     - 54.6 ps
      - 46
-     - 1.0 ps
+     - 0.9 ps
 
-These are the clock figures of the signoff run on the layout of commit
-82abb93, in ``func`` with on-chip variation. The
+These are the clock figures of the signoff run of Release 2.1 (``make
+signoff`` in an empty build folder on commit 78d557d), in ``func`` with
+on-chip variation. At TT the ``core_clk`` mean is 242.6 ps. Release 2.0's
+mean was 389.7 ps at SS and 228.6 ps at FF: a parent balanced to Release
+2.0 must move its own registers on these interfaces 70.0 ps earlier at SS
+and 28.2 ps earlier at FF. The
 skew is the largest difference between a port register's arrival and the
 mean. The timing models carry the insertion delay of their corner as their
 clock tree path arcs.
@@ -482,8 +516,8 @@ read carries the wire from eight banks around the inner corner to the notch
 edges, the compare and select against the recovery in progress is a
 single-cycle loop, and the kill mask fans out to the matrix and to ten
 130-bit queue ports along the west edge. Their worst slack at SS in ``func``
-is given below, from ``make report-critical-paths`` on the database, constraints
-and SPEF of the signoff run on the layout of commit 82abb93.
+is given below, from ``make report-critical-paths`` on the final database
+and constraints of Release 2.1 with the SS SPEF of its signoff run.
 
 .. list-table::
    :header-rows: 1
@@ -495,33 +529,34 @@ and SPEF of the signoff run on the layout of commit 82abb93.
      - SLVT cells
    * - snapshot read
      - the eight banks to the restore registers
-     - +859.5 ps
+     - +980.0 ps
      - 0% of 103
    * - snapshot to the rename port
      - restore registers to ``rn_restore_map``
-     - +498.9 ps
+     - +510.0 ps
      - 0% of 300
    * - recovery compare and select
      - candidate and recovery ROB positions to the recovery registers
-     - +362.7 ps
-     - 3.8% of 288
+     - +408.4 ps
+     - 2.5% of 278
    * - kill mask to the queue ports
      - recovery select and matrix columns to the ten queue ports
-     - +17.3 ps
-     - 32.2% of 482
+     - +29.5 ps
+     - 24.7% of 445
    * - kill mask to the matrix
      - recovery select and matrix columns to the kill vector
-     - +387.7 ps
-     - 36.3% of 774
+     - +387.9 ps
+     - 32.6% of 810
 
 The SLVT share is counted over the cells of the worst path to each of the
 100 worst endpoints of a row (80 for the kill vector). Over all rows it is
-20.7% of 1,719 cells, against 5.5% of the whole routed netlist and the limit
-of 28%. Toward the queue ports, the kill mask meets with 17.3 to 36.2 ps,
-the least at queues 4 and 9, whose clear gates are SLVT. The worst path of
-the block in signoff's timing report of that run starts elsewhere, at the
-port ``rn_tag_req`` into a CSR counter (+7.1 ps), and the kill mask into
-queue 9's clear gate is the first path of another kind after it. The
+18.3% of 1,702 cells, against 10.4% of the whole routed netlist and the limit
+of 28%. Toward the queue ports, the kill mask meets with 29.5 to 47.0 ps,
+the least at queues 9 and 8, whose clear gates are SLVT. The worst path of
+the block in signoff's timing report of that run ends at queue 9's clear
+gate too, but starts at the snapshot write's valid register
+(``u_checkpoint.write_valid``, +7.3 ps); queue 8's follows (+8.8 ps), and
+then the port ``rn_tag_req`` into a CSR counter (+10.9 ps). The
 snapshot read rests on the banks' typical view and is therefore an estimate.
 
 Supplies and drop
@@ -564,16 +599,16 @@ active bank counted at 3 mW, is:
      - share left to the parent
      - worst place
    * - ``VDD``
-     - 1.20% (8.38 mV)
+     - 1.20% (8.37 mV)
      - 1.30%
      - bank 0 (74.456, 141.984)
    * - ``VSS``
-     - 1.34% (9.35 mV)
-     - 1.16%
+     - 1.33% (9.32 mV)
+     - 1.17%
      - bank 7 (144.536, 41.760)
 
-These figures come from the signoff run on the layout of commit 82abb93,
-with the power of the workload below. The parent's drop
+These figures come from the signoff run of Release 2.1, with the power of
+the workload below. The parent's drop
 at the feed points must stay within the share left on each rail. Both figures
 are estimates, because the banks' currents rest on their typical view and on
 the 3 mW per active bank.
@@ -581,8 +616,8 @@ the 3 mW per active bank.
 Power
 -----
 
-The power of the block on the bench workload, from the signoff run on the
-layout of commit 82abb93, is given below. It is computed
+The power of the block on the bench workload, from the signoff run of
+Release 2.1, is given below. It is computed
 at TT (0.7 V, 25 C) in ``func``, with the activity of the bench's workload
 test from 198 ns to 2,698 ns (2,000 ``core_clk`` cycles). The activity comes
 from a simulation without cell delays, so glitch power is left out.
@@ -595,24 +630,26 @@ from a simulation without cell delays, so glitch power is left out.
      - power
      - basis
    * - clock network
-     - 14.9 mW
+     - 17.6 mW
      - cell libraries at TT
    * - sequential cells
      - 10.2 mW
      - cell libraries at TT
    * - combinational cells
-     - 3.5 mW
+     - 2.9 mW
      - cell libraries at TT
    * - checkpoint banks
      - 42.3 mW
      - estimate: 18.3 mW from the banks' typical view and 24.0 mW from the
        3 mW counted for each of the eight banks
    * - total
-     - 71.0 mW
+     - 73.0 mW
      - estimate, because it includes the banks
 
-Over the window the block takes 177.4 nJ. The cells other than the banks
-take 28.7 mW, which rests on the kit's libraries alone.
+Over the window the block takes 182.4 nJ. The cells other than the banks
+take 30.7 mW, which rests on the kit's libraries alone; 1.21 mW of the
+total is leakage. Release 2.0 took 71.0 mW, 14.9 mW of it in the clock
+network, whose buffers were LVT; Release 2.1's are SLVT.
 
 Estimates
 ---------

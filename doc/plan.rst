@@ -532,6 +532,60 @@ printed with its slack, and one still short after three passes goes to the
 next stage's repair. One still short after the last ECO round fails
 sign-off's hold check and is listed in ``signoff/pending`` with its figure.
 
+Slew stage and third ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_design`` on extracted wires judges a net by its driver and its pin
+loads, and does not see a slew that grows along a long wire. The new tree
+does not change that. On the empty-folder build of commit 78d557d, the
+clock gate stage's result, after both ECO rounds, still had 23 signal nets
+over 290 ps (one pin over the 320 ps limit, 322.2 ps at the scan output
+buffer of chain 13), most of them QN outputs of SDFHx1 registers over long
+wires as in Release 2.0, and two register clock leaves over 62 ps at SS
+(66.7 and 67.7 ps, in matrix columns 40 and 5), which would read about
+62 to 63 ps at TT against the 60 ps limit. The slew stage therefore stays,
+after the clock gate stage, and edits by rule each net whose worst pin is
+over its threshold at SS or FF. Its thresholds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - rule
+     - value
+     - reason
+   * - signal net edited
+     - over 290 ps
+     - The specification's 320 ps less 30 ps. The stage routes its nets and
+       their neighbours again, and a net left alone changes its slew with
+       its neighbours' coupling: on the layout of commit 82abb93 the worst
+       pin after the stage read 300.0 ps, 10 ps over the threshold. 30 ps
+       is three times that rise.
+   * - register clock leaf split
+     - over 62 ps at SS
+     - The specification's 60 ps holds at TT, which reads about 7% lower
+       than SS on these leaves, so 64.5 ps at SS is the limit. 62 ps keeps
+       2.5 ps for the split's new wires; the two leaves split on commit
+       82abb93 read under 58 ps after it.
+   * - buffer beside the driver
+     - driver's own slew at least 85% of the net's worst
+     - The wire then adds at most 15%, so the driver is too weak for its
+       load. A buffer driver is resized to BUFx6f in place, any other
+       driver gets a BUFx6f beside it that takes every load.
+   * - buffer at the far loads
+     - loads over 60% of the net's worst slew
+     - Otherwise the slew grows along the wire. The loads over 60% are the
+       far part of the net, which a BUFx6f at their centre drives with a
+       fresh edge; the near loads keep the shorter wire.
+
+Each edit makes a driver faster, and a faster driver can take hold away
+from a path that the earlier rounds left just met: on commit 82abb93 one
+register's clock-to-output fell from 75.4 to 30.5 ps and its path lost
+35 ps of hold. The third ECO round, the ECO round's repair with 5 ps
+margins, repairs what the edits moved, so it stays with the stage. Both
+clear the nets to route again with the same procedure
+(``clear_edited_nets`` in ``flow/scripts/eco_edits.tcl``).
+
 Release 2.0 tree
 ~~~~~~~~~~~~~~~~
 

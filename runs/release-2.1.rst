@@ -561,6 +561,22 @@ It is again M2 spacing to the notch's obstruction, 13 nm, but on the net of
 a rename port whose pin lies on the notch's west edge, which the guide step
 leaves alone. This route was not extracted and no ECO round was run on it.
 
+The violation's net ended an M2 wire at 100.089 um in a via up to M3, on
+the last M3 track before the notch (the tracks lie at 9 nm plus multiples of
+36 nm, so the last one is 27 nm from the edge at 100.116 um). The via's M2
+end reached 100.103 um. Any via on that track leaves its M2 end that close,
+whatever the net, so moving guides cannot keep every net off it. Since
+commit 78d557d the route stage puts an M3 obstruction over that track,
+from 100.080 to 100.116 um, along the notch's whole west edge
+(``notch_keep_out`` in ``flow/scripts/notch_guides.tcl``). The next track,
+at 100.053 um, keeps 18 nm of M3 spacing to the new obstruction, the M3
+rule, and its vias' M2 ends stay 49 nm from the notch. The ECO rounds read
+the obstruction with the routed database. The rename ports on the edge keep
+a track: their M4 pins reach 96 nm into the die, over both tracks. Run on
+the global route of this build, the step printed::
+
+    notch keep-out: M3 track at 100.089 um blocked from 100.080 to 100.116 um, 92.340 to 153.900 um high
+
 Feed nets named like their buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -631,6 +647,266 @@ section, with each feed's net named apart from its buffer (above); run
 again to global route that way, it gave the same figures. It has not been
 routed.
 
+Release build of commit 78d557d
+-------------------------------
+
+Run: ``make signoff`` on a clean clone of commit 78d557d in an empty build
+folder, at eight threads. It ended after 3 h 48 min (228.2 minutes) with
+SIGNOFF PASS, and the project's own checks and the views passed::
+
+    SIGNOFF PASS pheasant_bru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its routed database is Release 2.1's. Stage ends, from the stage stamps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - stage
+     - minutes
+     - result
+   * - setup, synthesis, floorplan
+     - 2.6
+     -
+   * - placement
+     - 5.1
+     -
+   * - clock tree
+     - 5.8
+     - one delay buffer ahead of each of two bank feeds, as in the trial
+   * - global route
+     - 4.3
+     - setup -12.5 ps (TNS -45.5 ps), hold +5.0 ps, no overflow, as on
+       commit 27b1a48
+   * - detailed route
+     - 30.3
+     - passes of 22,173, 2,461, 178, then 0 violations
+   * - two ECO rounds
+     - 101.8
+     - see below
+   * - clock gate stage
+     - 2.4
+     - 7 queue clear gates to SLVT
+   * - slew stage
+     - 24.5
+     - see below
+   * - third ECO round
+     - 21.8
+     - 1 buffer
+   * - fill, final report and GDS
+     - 2.7
+     - setup +7.3 ps at SS, hold +5.2 ps at FF
+   * - signoff run
+     - 17.3
+     - SIGNOFF PASS
+   * - own checks and views
+     - 9.7
+     - passed
+
+Route stage
+~~~~~~~~~~~
+
+The route stage moved 10 guides of 2 nets and blocked the last M3 track
+before the notch. It ended with no violation after four passes, where the
+same global route had ended twelve passes with one on commit 27b1a48.
+Extracted in the first ECO round, it read setup -79.6 ps (TNS -864.9 ps)
+at SS, hold -2.7 ps at FF and up to 424.6 ps of slew. The clock report on
+the same wires (``make report-clocks`` on ``5_2_route_drt.odb`` with the
+round's SPEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (route stage, extracted)
+     - SS
+     - FF
+   * - registers
+     - 294.0 to 363.2 ps (69.2 ps)
+     - 182.8 to 233.7 ps (50.9 ps)
+   * - banks ahead of their writers' mean
+     - 70.1 to 83.0 ps
+     - 39.4 to 51.2 ps
+
+With the delay buffers ahead of the feeds, no bank leads by more than
+83 ps, where five had led by 105 to 123 ps on the build of commit 5b6dac6.
+Banks 1 and 3 read 82.9 and 83.0 ps, under the 106 ps that the estimate
+and the routed offset of commit 3c5236d had projected.
+
+ECO rounds
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - first round
+     - second round
+   * - extracted input: setup at SS, hold at FF
+     - -79.6 ps, -2.7 ps
+     - -53.6 ps (TNS -351.9 ps), +5.2 ps
+   * - repair
+     - 376 cells added, 643 new, resized or moved; 10,592 nets to route
+       again
+     - 5 cells added, 14 new, resized or moved; 469 nets
+   * - after repair, before legalisation
+     - +10.3 ps, +8.0 ps
+     - +5.1 ps, +5.2 ps
+   * - route attempts
+     - one: 19,398, 2,042, 43, 12, 11, 11, 11, 11, 0 violations
+     - three: the first two stopped on DRT-1231, the third routed 1,170
+       nets (4,143, 374, 19, 3, ..., 0)
+   * - minutes
+     - 35
+     - 67 (18, 20 and 26 a route attempt)
+
+The first round lost 64 ps of setup between its repair and the second
+round's extraction of its route. The second round repaired it, and the
+clock gate stage then read -17.9 ps on its own extraction, in the clear
+gates of queues 0 to 4, 8 and 9, and +9.8 ps after swapping those seven to
+SLVT.
+
+The two DRT-1231 stops named the scan enable pins of
+``u_queue_ports.g_queue[6].kill_mask_copy[77]`` and
+``u_dep_matrix.g_column[71].column[67]``, both SDFHx1 registers in mirrored
+rows. In the round's repaired database every net of both cells still had its
+wires, so neither net was to be routed, and neither cell was among the
+changed cells' neighbours, whose nets the repair clears. The stop came in
+the first full pass after the incremental one, some 18 minutes into the
+attempt, like the stop reported to the router's project as "DRT: [ERROR
+DRT-1231] Pin _22197_/B does not have access point". Clearing
+the nets of the cells within 3 um of the named cell got past it each time.
+Its cause was not found, and each stop cost one attempt.
+
+Slew stage and third round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On its extraction of the clock gate stage's result the slew stage found
+23 signal nets over 290 ps (the worst pin 322.2 ps, at the scan output
+buffer of chain 13) and two register clock leaves over 62 ps at SS (66.7
+and 67.7 ps, matrix columns 40 and 5). It added 20 BUFx6f (15 beside SDFHx1
+or NAND2x1 drivers, 5 at far loads), resized 3 scan port buffers to BUFx6f
+and split the two leaves, and routed 687 nets in one attempt (3,386, 264, 8,
+0 violations). The third round read setup +7.3 ps, hold +5.2 ps and one pin
+at 329.0 ps (the input of one of the new buffers), repaired it with one
+buffer and routed 14 nets in one attempt. Both stages are still needed on
+the new tree: without the slew stage the leaves would read about 62 to
+63 ps at TT, over the 60 ps limit (the plan, section Slew stage and third
+ECO round).
+
+Final database
+~~~~~~~~~~~~~~
+
+The final report read +7.3 ps of setup at SS and +5.2 ps of hold at FF, with
+50,787 standard cells and 8 banks, 10.4% of them SLVT. Signoff read the same
+setup and hold (``func`` +7.3 ps at SS; +5.2 ps at FF, +11.7 ps at TT,
++25.8 ps at SS; ``shift`` +490.7 ps of setup), 44.2 ps of clock slew at TT,
+1.33% of drop and 72.97 mW. Its port skew against the mean arrival was
+31.6 ps at SS (mean 319.7 ps), 29.9 ps at TT and 31.0 ps at FF, against
+62.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (final database)
+     - Release 2.0's flow (baseline)
+     - Release 2.1
+   * - registers at SS, FF
+     - 329.5 to 447.6 ps (118.1 ps), 192.6 to 261.6 ps (69.0 ps)
+     - 292.7 to 364.2 ps (71.5 ps), 181.6 to 234.0 ps (52.4 ps)
+   * - banks ahead of their writers' mean, SS and FF
+     - -44.7 to 30.9 ps, -30.6 to 14.3 ps
+     - 70.2 to 81.8 ps, 39.4 to 50.4 ps
+   * - standard cells: synthesis, kept, added
+     - 42,491, 36,978, 15,897 (52,875 in all)
+     - 42,491, 36,978, 13,809 (50,787 in all)
+   * - hold buffers: bank pins, input ports, scan links, register to
+       register, other
+     - 4,533: 2,211, 1,750, 509, 63, 0
+     - 2,500: 0, 2,135, 286, 79, 0
+   * - clock cells: root buffers, tree buffers, dummy loads, delay
+       buffers, bank buffers, gates, gate copies, leaf copies
+     - 2, 2,037, 907, 61, 8, 197, 240, 2 (tree buffers LVT)
+     - 2, 2,030, 883, 39, 14, 197, 240, 2 (tree buffers SLVT, 7 gates SLVT)
+   * - power on the bench workload at TT: clock network, registers,
+       logic, banks
+     - 70.95 mW: 14.94, 10.22, 3.54, 42.25 mW
+     - 72.97 mW: 17.56, 10.22, 2.93, 42.25 mW
+   * - of it internal, switching, leakage
+     - 36.60, 9.22, 1.13 mW
+     - 38.75, 9.00, 1.21 mW
+   * - SLVT share
+     - 5.5% (2,882 of 52,875)
+     - 10.4% (5,271 of 50,787)
+
+Of the 2,135 hold buffers on input ports, 928 sit on the rename snapshot
+map and 899 on the report targets. By signoff's per-cell power, the clock
+network's 17.56 mW are 15.35 mW in the 2,034 SLVT tree buffers (8.93 mW
+internal), 1.15 mW in the dummy loads (1.08 mW in the 639 SLVT ones),
+0.50 mW in the gates and 0.38 mW in the delay buffers. Per-cell power of
+the baseline was not kept, so the 2.62 mW by which the clock network rose
+was not split between the buffers' threshold voltage and the tree's shape.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - target (issue's table)
+     - Release 2.0
+     - Release 2.1
+     - verdict
+   * - skew at the registers at most 80 ps
+     - 118.1 ps
+     - 71.5 ps
+     - met
+   * - latest register arrival at most 400 ps
+     - 447.6 ps
+     - 364.2 ps
+     - met
+   * - banks ahead 50 to 100 ps (the plan: 65 to 100)
+     - 26 to 31 ps (route stage)
+     - 70.2 to 81.8 ps
+     - met
+   * - clock slew at TT at most 60 ps
+     - 52.9 ps
+     - 44.2 ps
+     - met
+   * - hold buffers at most half of the baseline's (2,266)
+     - 4,533
+     - 2,500
+     - missed by 234
+   * - cells after route fewer than the release
+     - 52,875
+     - 50,787
+     - met
+   * - power lower than the release, with leakage
+     - 70.95 mW (1.13 mW leakage)
+     - 72.97 mW (1.21 mW leakage)
+     - missed by 2.02 mW
+   * - SLVT share at most 28%
+     - 5.5%
+     - 10.4%
+     - met
+   * - signoff PASS, setup and hold met at every corner in both modes
+     - PASS
+     - PASS
+     - met
+
+The hold buffer target was worked at three times: the port buffers in RVT
+and a hold buffer beside the load (section Input buffers in RVT), the
+report links' gates clocked a stage earlier (section Registers that capture
+input ports, early; not taken), and placement's hold buffers taken out with
+the banks fed per branch (section Banks fed per branch, and placement's hold
+buffers). The input ports keep the rest: each needs about 30 ps of path at
+FF against a register at the mean arrival, with a minimum input delay of 0.
+The power target was not worked at; its cause above is the tree's SLVT
+buffers, which the plan chose for insertion delay and skew.
+
 Stock drop analysis
 -------------------
 
@@ -651,12 +927,8 @@ project reads its figure.
 Not run
 -------
 
-The first ECO round's result was not extracted, and the second round, the
-clock gate, slew and third-round stages, the final stage, signoff and the
-project's own checks were not run on the new tree, so its power was not
-measured. The ECO rounds have not been run with the guides moved off the
-notch's edge, and the route stage with them still left one violation, on a
-port's net. On the route stage's extracted wires the new tree still
-has pins over the 320 ps slew limit (424.0 ps at worst on the build of
-commit 5b6dac6), as Release 2.0's flow had there, so whether the slew stage
-and the third round are still needed is not decided.
+The route stage of commit 27b1a48 and the first ECO round of the build of
+commit 5b6dac6 with the guides moved were not extracted. Per-cell power of
+Release 2.0's layout was not kept, so the rise of the clock network's power
+was not split by cause. Power was not worked at by any change of the tree.
+The cause of the DRT-1231 stops was not found.

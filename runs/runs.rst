@@ -557,6 +557,16 @@ Runs
      - 0
      - 1 router violation (M2 spacing at the notch, a rename port's net)
      - 
+   * - Release 2.1: ``make signoff`` in an empty build folder (Clock tree
+       to the plan, section Release build of commit 78d557d)
+     - 78d557d
+     - signoff, SIGNOFF PASS (27 passed); own checks and views passed
+     - +7.3
+     - 0
+     - met (+5.2 ps at FF)
+     - 0
+     - 0 router violations; signoff's drc passed
+     - 50,787 cells, 10.4% SLVT, 59.4% of the L routed
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

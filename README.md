@@ -9,26 +9,26 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![routed block of commit 82abb93: cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
+![routed block of Release 2.1 (commit 78d557d): cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
 
-The routing layers of the same layout are drawn in `runs/detailed-route.png`.
+The routing layers of Release 2.0's layout (commit 82abb93) are drawn in `runs/detailed-route.png`.
 
-Release 2.0 is signed off. `make signoff` in an empty build folder on a
-clean clone of commit 8fa7a2c gives **SIGNOFF PASS** (27 checks passed), and
+Release 2.1 is signed off. `make signoff` in an empty build folder on a
+clean clone of commit 78d557d gives **SIGNOFF PASS** (27 checks passed), and
 the project's own checks and the views pass on the same database. The run
-took 4 hours 3 minutes at eight threads, and its routed database is the
-same, bit for bit, as that of the layout of commit 82abb93, from which
-Release 2.0 is made (section Release 2.0). The flow on the main branch has
-since changed the clock tree for Release 2.1 (section Release 2.1). Its
-layout has been taken to detailed route and into the first ECO round, but
-not through `make signoff`, so the main branch's layout is **not signed
-off**.
+took 3 hours 48 minutes at eight threads. Release 2.1 rebuilds Release 2.0's
+clock tree to the plan: 71.5 ps of skew at SS where Release 2.0 had 118.1,
+and 2,500 hold buffers where it had 4,533 (section Release 2.1). It misses
+two of its own targets, listed there: the hold buffers are not halved, and
+power rose by 2.0 mW. Release 2.0 is still built from its own commit
+(section Release 2.0).
 
 ## Targets and results
 
-The table is Release 2.0's. Figures marked "signoff" come from the signoff
-run of `make signoff` in an empty build folder on commit 8fa7a2c, whose
-layout is that of commit 82abb93, and the others from the runs named.
+The table is Release 2.1's. Figures marked "signoff" come from the signoff
+run of `make signoff` in an empty build folder on a clean clone of commit
+78d557d, and the others from the runs named. "own" marks the project's own
+checks and reports, run by the same `make signoff` on the same database.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -37,18 +37,18 @@ layout is that of commit 82abb93, and the others from the runs named.
 | reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
 | checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
 | size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 60.2% routed now | 262ef59 (freeze), 8fa7a2c (own check) |
-| SLVT share | at most 28% | 5.5% of 52,875 cells | 8fa7a2c, own check on the routed netlist |
-| setup at SS with OCV | met in both modes | `func` +7.1 ps (`rn_tag_req` into a CSR counter; the kill mask into queue 9's clear gate +17.3 ps), `shift` +487.7 ps | signoff |
-| hold at SS, TT and FF | met | +5.9 ps at FF, +12.6 ps at TT, +18.7 ps at SS, in `func` and `shift` | signoff |
+| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 59.4% routed now | 262ef59 (freeze), own |
+| SLVT share | at most 28% | 10.4% of 50,787 cells | own, on the routed netlist |
+| setup at SS with OCV | met in both modes | `func` +7.3 ps, `shift` +490.7 ps | signoff |
+| hold at SS, TT and FF | met | +5.2 ps at FF, +11.7 ps at TT, +25.8 ps at SS, in `func` and `shift` | signoff |
 | signal slew | at most 320 ps | no pin over at any corner | signoff |
-| static IR drop | at most 2.5% per rail | 1.34% (9.35 mV), banks at 3 mW each | signoff |
-| power | not specified | 71.0 mW on the bench workload, 42.3 mW of it in the banks (estimate) | signoff |
-| clock slew at TT | at most 60 ps | 52.9 ps, worst of 11,753 register clock pins | signoff |
-| `core_clk` skew at the registers | 80 ps at SS (plan) | 118.1 ps (329.5 to 447.6 ps); the new tree reads 70.8 ps (290.5 to 361.3 ps) at detailed route, before the ECO | 8fa7a2c, own clock report; 3c5236d, route stage extracted (runs/release-2.1.rst) |
+| static IR drop | at most 2.5% per rail | 1.33% (9.32 mV), banks at 3 mW each | signoff |
+| power | not specified | 72.97 mW on the bench workload, 42.25 mW of it in the banks (estimate), 1.21 mW leakage | signoff |
+| clock slew at TT | at most 60 ps | 44.2 ps, worst of 11,753 register clock pins | signoff |
+| `core_clk` skew at the registers | 80 ps at SS (plan) | 71.5 ps (292.7 to 364.2 ps) | own clock report |
 | DRC | clean | no class beyond a stock block's | signoff |
 | LVS | clean | clean | signoff |
-| router violations | none | none, in the route stage, both ECO rounds, the slew stage and the third round | 8fa7a2c, `make signoff` |
+| router violations | none | none, in the route stage, both ECO rounds, the slew stage and the third round | `make signoff` on 78d557d |
 | mutants caught | 85% general, 70% control | 93.3%, 90% | signoff |
 | coverage | 90% lines and branches | 100%, 100% | signoff |
 
@@ -90,81 +90,106 @@ Closed:
   clock leaf over 62 ps at SS, and a third ECO round (`make eco3`) repairs
   the hold that the faster drivers cost (runs/route-steps.rst).
 - setup, hold, slew and clock slew at every corner in both modes
-- sign-off: `make signoff` in an empty build folder on commit 8fa7a2c gives
-  SIGNOFF PASS, and the project's own checks and the views pass
+- sign-off: `make signoff` in an empty build folder on a clean clone of
+  commit 78d557d gives SIGNOFF PASS, and the project's own checks and the
+  views pass (Release 2.1)
+- the clock tree of the plan's revised section Clock tree: SLVT clock
+  buffers, the tree builder's overshooting delay buffers taken out in
+  passes, the banks fed ahead of the registers that write them, a hold
+  buffer beside the load wherever the resizer leaves an endpoint under the
+  margin, the placed design's utilization held to a band, and the final
+  stage's stock drop analysis dropped. It meets the plan's insertion, skew
+  and bank targets on the routed and extracted database of Release 2.1.
 
-Open:
-- Release 2.1. The flow on the main branch builds the clock tree of the
-  plan's revised section Clock tree: SLVT clock buffers, the tree builder's
-  overshooting delay buffers taken out in passes, and the banks fed to lead
-  the registers that write them. It also puts a hold buffer beside the load
-  wherever the resizer leaves an endpoint under the margin, holds the
-  placed design's utilization to a band, and drops the final stage's stock
-  drop analysis. On the routed and extracted database before any ECO the
-  tree meets the plan's insertion, skew and bank targets, and the hold
-  buffers fell from 4,142 to 3,092 at the same stage. RVT port buffers on
-  the inputs, a feed per branch for the banks and placement's own hold
-  buffers taken out, added after that run, bring the count at global route
-  to 2,238, against 4,533 in Release 2.0's final database. On the routed
-  and extracted database of commit 3c5236d, before any ECO, the registers
-  read 290.5 to 361.3 ps at SS (70.8 ps of skew), with 50,404 cells
-  (runs/release-2.1.rst). Five of the eight banks lead the registers that
-  write them by 105 to 123 ps there, over the plan's 100 ps; a delay buffer
-  ahead of a feed, added since, brings the tree step's estimate from 68.7
-  to 97.6 ps down to 69.2 to 80.1 ps, but has not been routed. An
-  empty-folder `make signoff` of commit 5b6dac6 stopped in the first ECO
-  round: its route stage left two M2 spacing violations at the notch's
-  edge, which no ECO attempt could clear, and each attempt that stopped on
-  a pin without an access point (DRT-1231) cost 16 to 19 minutes. The ECO
-  attempts now clear every pin named and the nets at each violation left,
-  and the guides of nets along the notch's west edge move one column west
-  before each route. The ECO stages after the first round's route, the
-  final stage, `make signoff` and the release have not been run on the new
-  flow, and power was measured only on Release 2.0's.
+Open (Release 2.1's missed targets, section Release 2.1):
+- hold buffers: 2,500 against the target of at most 2,266, half of
+  Release 2.0's 4,533. 2,135 of them sit on input ports (928 on the rename
+  snapshot map, 899 on the report targets), which need about 30 ps of path
+  at FF each against a register at the mean arrival.
+- power: 72.97 mW on the bench workload at TT against Release 2.0's
+  70.95 mW. The clock network draws 17.56 mW against 14.94 mW, and the
+  logic 2.93 mW against 3.54 mW; leakage is 1.21 mW against 1.13 mW.
+- a route attempt of an ECO stage can stop on a pin without an access point
+  (DRT-1231); each costs 18 to 26 minutes, and its cause was not found
+  (section Release 2.1).
 
 `signoff/pending` is empty. The records of the runs, and the table of them,
 are in `runs/`.
 
-`make signoff` in an empty build folder, on a clean clone of commit 8fa7a2c,
+`make signoff` in an empty build folder, on a clean clone of commit 78d557d,
 gave:
 
     SIGNOFF PASS pheasant_bru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-and wrote the same figures to `runs/signoff.csv` as before. The clone has no
-locked limits beside it, so the lock check had nothing to compare there.
-`signoff lock` in the working checkout gives LOCK PASS, and the earlier
-`make signoff` on the layout of commit 82abb93, which ran there, gave
-SIGNOFF PASS with 28 checks passed, the lock among them. The project's own
-checks and `make views` passed on the same database. The layout of commit
-d90f6d0, the same flow without the slew stage and the third round, gave
-SIGNOFF OPEN with 26 checks passed (open: clocks, electrical).
+and wrote the figures in `runs/signoff.csv` (commit 1987b4c). The clone has
+no locked limits beside it, so the lock check had nothing to compare there;
+`signoff lock` in the working checkout gives LOCK PASS.
 
 ## Release 2.1
 
-Release 2.1 is in progress and has not been released. Its baseline is
-Release 2.0's flow rebuilt from an empty build folder, measured with the same
-reports as the new flow (runs/release-2.1.rst). Release 2.0 is still built
-from its own commit: check out commit 8fa7a2c and run `make signoff` in an
-empty build folder, which repeats its layout exactly.
+Release 2.1 is released from the routed database that `make signoff` builds
+in an empty build folder on a clean clone of commit 78d557d. The commits
+after 78d557d add only records and documents. Its baseline is Release 2.0's
+flow rebuilt from an empty build folder and measured with the same reports
+(runs/release-2.1.rst, section Baseline). Release 2.0 is still built from
+its own commit: check out commit 8fa7a2c and run `make signoff` in an empty
+build folder, which repeats its layout exactly.
 
-The new flow's empty-folder build of commit 5b6dac6 reached these stages
-(runs/release-2.1.rst, section Empty-folder build of commit 5b6dac6):
+| figure | Release 2.0 | Release 2.1 | target |
+|---|---|---|---|
+| `core_clk` skew at the registers, SS | 118.1 ps | 71.5 ps | at most 80 ps, met |
+| latest register clock arrival, SS | 447.6 ps | 364.2 ps | at most 400 ps, met |
+| banks ahead of the registers that write them, SS | -44.7 to 30.9 ps | 70.2 to 81.8 ps | 65 to 100 ps (plan), met |
+| the same at FF | -30.6 to 14.3 ps | 39.4 to 50.4 ps | at least 35 ps (plan), met |
+| clock slew at TT | 52.9 ps | 44.2 ps | at most 60 ps, met |
+| hold buffers: input ports, scan links, register to register, bank pins | 4,533: 1,750, 509, 63, 2,211 | 2,500: 2,135, 286, 79, 0 | at most 2,266, **missed** |
+| standard cells after route | 52,875 | 50,787 | fewer, met |
+| clock cells: tree buffers (roots and split leaves included), dummy loads, delay buffers, bank buffers, gates and gate copies | 2,041, 907, 61, 8, 437 | 2,034, 883, 39, 14, 437 | |
+| power on the bench workload at TT | 70.95 mW | 72.97 mW | lower, **missed** |
+| of it clock network, registers, logic, banks | 14.94, 10.22, 3.54, 42.25 mW | 17.56, 10.22, 2.93, 42.25 mW | |
+| of it internal, switching, leakage | 36.60, 9.22, 1.13 mW | 38.75, 9.00, 1.21 mW | |
+| SLVT share | 5.5% | 10.4% | at most 28%, met |
+| setup at SS, hold at FF (signoff, `func`) | +7.1 ps, +5.9 ps | +7.3 ps, +5.2 ps | met |
+| signoff | PASS, 27 checks | PASS, 27 checks | PASS, met |
+
+Figures of Release 2.1 are from that run: signoff's report, and the
+project's clock and cell growth reports on its final database. The banks'
+power is the abstract model's and is an estimate.
+
+Stage times of the run, at eight threads:
 
 | stage | minutes | result |
 |---|---|---|
-| setup, synthesis, floorplan | 2 | |
-| placement | 5 | 562 hold buffers of its repair taken out again |
-| clock tree | 5 | banks 68.7 to 97.6 ps ahead of their write registers (estimate) |
-| global route | 3 | setup +0.2 ps, hold +5.0 ps, no overflow; 50,404 cells, 2,238 hold buffers, none on bank pins |
-| detailed route | 27 | 2 violations left (M2 spacing at the notch's edge); extracted, setup -74.8 ps, hold -0.04 ps, skew 70.8 ps (290.1 to 360.9 ps), banks 82.4 to 122.9 ps ahead |
-| first ECO round | 82, stopped | repair to setup +12.4 ps, hold +8.0 ps with 278 hold buffers; four route attempts, the last ending with the same 2 violations |
+| setup, synthesis, floorplan | 2.6 | |
+| placement | 5.1 | |
+| clock tree | 5.8 | one delay buffer ahead of each of two bank feeds |
+| global route | 4.3 | setup -12.5 ps, hold +5.0 ps, no overflow |
+| detailed route | 30.3 | four passes, no violation |
+| two ECO rounds | 101.8 | first round one route attempt; second round three, two stopping on DRT-1231 |
+| clock gate stage | 2.4 | 7 queue clear gates to SLVT |
+| slew stage | 24.5 | 23 nets and 2 clock leaves edited, one route attempt |
+| third ECO round | 21.8 | 1 buffer, one route attempt |
+| fill, final report and GDS | 2.7 | setup +7.3 ps, hold +5.2 ps |
+| signoff run | 17.3 | SIGNOFF PASS |
+| own checks and views | 9.7 | passed |
+| total | 228.2 | |
 
-Resumed in the same folder with commit 6ec77c6, the round's four attempts
-took 101 minutes and ended with the same two violations. With the guides
-moved off the notch's west edge, the round's route ended with none. The
-route stage of commit 27b1a48, with the guides moved and the feeds' delay
-buffers, still ended with one violation of the same kind, on the net of a
-rename port on that edge, which the guide step leaves alone.
+Two targets are missed, each after three different attempts
+(runs/release-2.1.rst):
+- Hold buffers. The inputs' port buffers in RVT, a hold buffer beside the
+  load, and placement's hold buffers taken out brought the count from
+  4,533 to 2,500; clocking the report links' gates a stage earlier took 682
+  away at global route but added 397 elsewhere and doubled the skew. The
+  rest sit on the input ports, which the port budgets time against a
+  register at the mean arrival with a minimum input delay of 0.
+- Power. The clock network draws 2.62 mW more. Its 2,034 tree buffers are
+  SLVT (15.35 mW, 8.93 mW of it internal), as are 639 of the 883 dummy
+  loads (1.08 mW); Release 2.0's tree was LVT. No per-cell power of
+  Release 2.0 was kept, so how much of the rise is the threshold voltage
+  and how much the tree's shape was not measured.
+
+`signoff run signoff/pheasant_bru.toml --release` on commit 1987b4c: see
+runs/release-2.1.rst, section Release build of commit 78d557d.
 
 ## Release 2.0
 
