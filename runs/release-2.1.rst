@@ -845,9 +845,45 @@ Of the 2,135 hold buffers on input ports, 928 sit on the rename snapshot
 map and 899 on the report targets. By signoff's per-cell power, the clock
 network's 17.56 mW are 15.35 mW in the 2,034 SLVT tree buffers (8.93 mW
 internal), 1.15 mW in the dummy loads (1.08 mW in the 639 SLVT ones),
-0.50 mW in the gates and 0.38 mW in the delay buffers. Per-cell power of
-the baseline was not kept, so the 2.62 mW by which the clock network rose
-was not split between the buffers' threshold voltage and the tree's shape.
+0.50 mW in the gates and 0.38 mW in the delay buffers.
+
+Clock cells in LVT (trial, not a layout)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To find how much of the power is the clock cells' threshold voltage, a copy
+of the final database had its 2,718 SLVT clock cells (2,032 tree buffers,
+2 roots, 639 dummy loads, 39 delay buffers and 6 bank feed buffers) swapped
+in place to their LVT twins, with placement and wires unchanged, and
+``signoff run --only power`` ran on it in a scratch clone at four threads.
+The same command on the unchanged database gave 72.97 mW again, equal to the
+release run. The project's clock report ran on the copy with the final SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - Release 2.1
+     - clock cells in LVT
+   * - power, clock network, leakage
+     - 72.97, 17.56, 1.21 mW
+     - 70.17, 14.76, 1.13 mW
+   * - registers at SS
+     - 292.7 to 364.2 ps (71.5 ps)
+     - 335.0 to 422.0 ps (87.0 ps)
+   * - registers at FF
+     - 181.6 to 234.0 ps (52.4 ps)
+     - 194.9 to 250.8 ps (55.9 ps)
+   * - banks ahead of their writers' mean, SS and FF
+     - 70.2 to 81.8 ps, 39.4 to 50.4 ps
+     - 86.7 to 99.3 ps, 45.4 to 57.8 ps
+
+The clock cells' threshold voltage accounts for all of the rise: in LVT the
+block would draw 70.17 mW, 0.78 mW under Release 2.0. The same tree in LVT,
+however, misses the skew (87.0 ps) and insertion (422.0 ps) targets, which
+is why the plan chose SLVT. The power target therefore conflicts with the
+skew and insertion targets on this tree. Setup and hold of the trial were
+not timed, and it was not routed or signed off.
 
 Targets
 ~~~~~~~
@@ -904,8 +940,23 @@ input ports, early; not taken), and placement's hold buffers taken out with
 the banks fed per branch (section Banks fed per branch, and placement's hold
 buffers). The input ports keep the rest: each needs about 30 ps of path at
 FF against a register at the mean arrival, with a minimum input delay of 0.
-The power target was not worked at; its cause above is the tree's SLVT
-buffers, which the plan chose for insertion delay and skew.
+The power target was not worked at by a new layout. The trial above shows
+its cause, the tree's SLVT cells, which the plan chose for insertion delay
+and skew: the same tree in LVT would draw 70.17 mW but miss both.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/pheasant_bru.toml --release`` on commit 1987b4c, which
+holds the run's record, in the clone's build folder at eight threads (14 min
+44 s)::
+
+    SIGNOFF PASS pheasant_bru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared 21 figures with ``runs/signoff.csv``, all within
+their bounds. The lock was not applicable there, since the clone has no
+locked limits beside it; ``signoff lock`` in the working checkout gives LOCK
+PASS.
 
 Stock drop analysis
 -------------------
@@ -928,7 +979,7 @@ Not run
 -------
 
 The route stage of commit 27b1a48 and the first ECO round of the build of
-commit 5b6dac6 with the guides moved were not extracted. Per-cell power of
-Release 2.0's layout was not kept, so the rise of the clock network's power
-was not split by cause. Power was not worked at by any change of the tree.
-The cause of the DRT-1231 stops was not found.
+commit 5b6dac6 with the guides moved were not extracted. The LVT trial of
+the clock cells was not timed for setup and hold, nor routed. No layout
+with a different tree was built for the power target. The cause of the
+DRT-1231 stops was not found.

@@ -182,14 +182,18 @@ Two targets are missed, each after three different attempts
   away at global route but added 397 elsewhere and doubled the skew. The
   rest sit on the input ports, which the port budgets time against a
   register at the mean arrival with a minimum input delay of 0.
-- Power. The clock network draws 2.62 mW more. Its 2,034 tree buffers are
-  SLVT (15.35 mW, 8.93 mW of it internal), as are 639 of the 883 dummy
-  loads (1.08 mW); Release 2.0's tree was LVT. No per-cell power of
-  Release 2.0 was kept, so how much of the rise is the threshold voltage
-  and how much the tree's shape was not measured.
+- Power. The clock network draws 2.62 mW more: its 2,034 tree buffers and
+  639 of its 883 dummy loads are SLVT, where Release 2.0's tree was LVT.
+  With those 2,718 cells swapped in place to LVT, signoff's power check
+  reads 70.17 mW, but the registers then arrive at 335.0 to 422.0 ps at SS
+  (87.0 ps of skew), over the insertion and skew targets. The power target
+  conflicts with them on this tree (trial, not routed).
 
-`signoff run signoff/pheasant_bru.toml --release` on commit 1987b4c: see
-runs/release-2.1.rst, section Release build of commit 78d557d.
+| run | verdict |
+|---|---|
+| `make signoff` in an empty build folder on a clean clone of 78d557d | SIGNOFF PASS, 27 checks passed (lock not applicable in the clone); the project's own checks and the views passed; figures recorded in `runs/signoff.csv` (commit 1987b4c) |
+| `signoff run signoff/pheasant_bru.toml --release` on 1987b4c, in that build folder | SIGNOFF PASS, 28 checks passed, the record among them (21 figures equal to `runs/signoff.csv`) |
+| `signoff lock` in the working checkout | LOCK PASS |
 
 ## Release 2.0
 
