@@ -958,6 +958,15 @@ their bounds. The lock was not applicable there, since the clone has no
 locked limits beside it; ``signoff lock`` in the working checkout gives LOCK
 PASS.
 
+The same command on commit 8a557ea, which adds only records and documents,
+ran in the working checkout with its build folder linked to the clone's
+(14 min 34 s)::
+
+    SIGNOFF PASS pheasant_bru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the lock (3 items) and the record (21 items) among the checks passed.
+Release 2.1 is commit 8a557ea.
+
 Stock drop analysis
 -------------------
 

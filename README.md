@@ -127,8 +127,8 @@ no locked limits beside it, so the lock check had nothing to compare there;
 
 ## Release 2.1
 
-Release 2.1 is released from the routed database that `make signoff` builds
-in an empty build folder on a clean clone of commit 78d557d. The commits
+Release 2.1 is commit 8a557ea, released from the routed database that `make
+signoff` builds in an empty build folder on a clean clone of commit 78d557d. The commits
 after 78d557d add only records and documents. Its baseline is Release 2.0's
 flow rebuilt from an empty build folder and measured with the same reports
 (runs/release-2.1.rst, section Baseline). Release 2.0 is still built from
@@ -193,7 +193,7 @@ Two targets are missed, each after three different attempts
 |---|---|
 | `make signoff` in an empty build folder on a clean clone of 78d557d | SIGNOFF PASS, 27 checks passed (lock not applicable in the clone); the project's own checks and the views passed; figures recorded in `runs/signoff.csv` (commit 1987b4c) |
 | `signoff run signoff/pheasant_bru.toml --release` on 1987b4c, in that build folder | SIGNOFF PASS, 28 checks passed, the record among them (21 figures equal to `runs/signoff.csv`) |
-| `signoff lock` in the working checkout | LOCK PASS |
+| `signoff run signoff/pheasant_bru.toml --release` on 8a557ea, in the working checkout with that build folder | SIGNOFF PASS, 29 checks passed, the lock and the record among them |
 
 ## Release 2.0
 
