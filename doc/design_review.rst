@@ -424,3 +424,89 @@ clock and cell growth reports on its final database):
    * - D8
      - 1,072 of the 1,074 port buffers RVT in the routed netlist, one LVT
        and one SLVT (cell growth report)
+
+Review of the Release 2.2 change
+--------------------------------
+
+The change that adds ``RECOVERY_CYCLES`` at address 9 was reviewed before its
+RTL was written, by a reviewer who had only the requirements, the plan and
+the changed interface. The reviewer worked clears, replacements, both resets,
+a write to address 9 and reads at the edges of a recovery window cycle by
+cycle. The testbench runs that cover a finding are those of the ECO's
+changed bench, on the changed RTL (``signoff/pheasant_bru_eco1.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The interface said that the wrap at 2\ :sup:`32` is shown by a proof,
+       but no document named one, and no testbench run reaches the counter's
+       upper bits.
+     - The interface names the test that shows it: ``make eco-wrap-test``
+       loads the register unit's counter three counts below the wrap and
+       reads it after each of five counts. Its self-test gives it a counter
+       whose top bit never changes, which must fail.
+     - ``eco-wrap-test`` and ``eco-wrap-test-selftest``, run in CI
+   * - E2
+     - minor
+     - The plan's pipeline table called cycles 6 to 10 the recovery window,
+       which would give five counts a recovery instead of eight.
+     - The table now says that the recovery is in progress from cycle 3 to
+       cycle 10.
+     - ``registers``, which checks eight counts for each plain recovery
+   * - E3
+     - minor
+     - "Nothing else changes" contradicted the counter clear's new reach and
+       the value that a write to address 9 returns.
+     - The plan and the interface name both.
+     - ``registers`` (a clear after a window reads 0; a write to address 9
+       returns the count and changes nothing)
+   * - E4
+     - minor
+     - The access cycle was given only as an internal event, so a read inside
+       a window could not be predicted at the ports to the cycle.
+     - The interface gives the access cycle from the ``reg_clk`` edge that
+       samples the request. The testbench's ``reg_clk`` starts 3.7 ns after
+       ``core_clk``, away from the core edges, and its cases predict each
+       exact access by that rule.
+     - every exact access of the changed cases, in RTL and netlist runs
+       (gatesim)
+   * - E5
+     - minor
+     - The bound of six ``reg_clk`` cycles to the acknowledge cannot hold for
+       a request that waits for a core reset. This was already so in
+       Release 2.1.
+     - The bound now applies outside a core reset, and a request that waits
+       for one is acknowledged within five ``reg_clk`` cycles after the core
+       domain leaves reset.
+     - ``core_reset``, whose read of address 9 waits for the reset and is
+       made in the first cycle after it
+   * - E6
+     - minor
+     - The plan did not say whether the change is an ECO on the released
+       layout or an RTL change after freeze.
+     - The plan's section on the change says that it is an ECO, with its
+       patches, chain, clock and sign-off configuration.
+     - ``make signoff`` (both configurations)
+   * - E7
+     - minor
+     - The cycle in which a counter clear acts was not stated, so a clear in
+       the selection cycle could read back 8 or 7.
+     - The clear acts at the end of its access cycle, and an event in that
+       cycle is lost.
+     - ``registers`` (clears in *s*, *s* + 4, *s* + 8 and *s* + 9 read back
+       8, 4, 0 and 0)
+
+The reviewer also worked these cases without finding a fault, and the changed
+cases check each: a replacement selected *k* cycles into a window adds *k* +
+8 cycles (``replace``); a core reset in mid-window clears the count, and the
+read that waited for it returns 0 (``core_reset``); a register port reset in
+mid-count leaves the count running (``reg_reset_short``); reads in *s*, *s* +
+1, *s* + 8 and *s* + 9 return *V*, *V*, *V* + 7 and *V* + 8 (``registers``).

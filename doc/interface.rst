@@ -353,10 +353,12 @@ request may be raised once ``csr_ack`` is low.
 
 The port's inputs are registered on ``reg_clk``, and the registered request
 passes a two-flop synchronizer into ``core_clk``. The access takes
-place in the first core cycle in which the synchronizer's output is high: a
-write updates
-the register at the end of that cycle, and a read captures the register's
-value in that cycle into a hold register. The acknowledge passes a two-flop
+place in the first core cycle in which the synchronizer's output is high,
+which is the core cycle that begins at the second ``core_clk`` rising edge
+after the ``reg_clk`` edge that samples ``csr_req`` high. A ``core_clk`` edge close to that
+``reg_clk`` edge can make the access one core cycle earlier. A write updates
+the register at the end of the access cycle, and a read captures the
+register's value in that cycle into a hold register. The acknowledge passes a two-flop
 synchronizer back into ``reg_clk``. ``csr_rdata`` is loaded from the hold
 register on the ``reg_clk`` edge at which the synchronized acknowledge is
 first seen high, and ``csr_ack`` rises one ``reg_clk`` cycle later, so the data
@@ -366,9 +368,12 @@ port reset. A write also returns data: ``TAG_LIMIT`` gives its new value, a
 read-only register its value in the access cycle, and ``COUNTER_CLEAR`` and
 unused addresses give zero.
 
-At the nominal clocks the acknowledge rises four ``reg_clk`` cycles after the
-edge that samples the request, and never more than six. It falls three ``reg_clk`` cycles after the edge
-that samples the request low.
+At the nominal clocks and outside a core reset the acknowledge rises four
+``reg_clk`` cycles after the edge that samples the request, and never more
+than six. A request that waits for the end of a core reset is acknowledged
+at most five ``reg_clk`` cycles after the core domain leaves reset. The
+acknowledge falls three ``reg_clk`` cycles after the edge that samples the
+request low.
 
 Registers
 ~~~~~~~~~
@@ -431,17 +436,42 @@ are cleared by a core reset and by the counter clear.
      - ``COUNTER_CLEAR``
      - WO
      - 0
-     - a write with bit 0 set clears the counters at addresses 2 to 7; reads
-       as zero
+     - a write with bit 0 set clears the counters at addresses 2 to 7 and 9;
+       reads as zero
+   * - 9
+     - ``RECOVERY_CYCLES``
+     - RO
+     - 0
+     - ``core_clk`` cycles in which a recovery is in progress
 
-A counter event and a counter clear in the same cycle leave the counter at
-zero. A new tag limit applies to the offer chosen in the cycle after the
+The counter clear acts at the end of its access cycle: an event in that
+cycle is lost, so the counter reads zero afterwards, and counting resumes in
+the next cycle. A new tag limit applies to the offer chosen in the cycle after the
 write, so a tag already offered can still be taken. A limit below the number
 of live tags leaves those tags live until they are freed. A limit of 0 stops
 all offers. Values above ``NUM_TAGS`` act as ``NUM_TAGS`` and read back as
 written in bits 6:0.
 
 ``LIVE_COUNT`` is the population of the live set in the access cycle.
+
+``RECOVERY_CYCLES`` adds one at the end of every cycle in which a recovery is
+in progress, as section Recovery defines it (cycles *s* + 1 to *s* + 8, with a
+replacement starting a new window). A recovery replaced in its window
+therefore adds the cycles up to the replacement's window and then that
+window's eight, and a cycle is never counted twice. A read gives the count in
+the access cycle, before that cycle's event is added. Like the other counters
+it is cleared by a core reset and by the counter clear, and a register port
+reset alone leaves it counting. Its wrap from 2\ :sup:`32` - 1 to 0 is shown by
+a directed test of the register unit alone (``make eco-wrap-test``), which
+loads the counter three counts below the wrap and reads it after each count.
+The block's testbench cannot show it, because it cannot run 2\ :sup:`32`
+recovery cycles.
+
+Release 2.1 lacks ``RECOVERY_CYCLES``. In Release 2.1 address 9 is unused
+and reads as zero, a write to it returns zero, and ``COUNTER_CLEAR`` clears
+only the counters at addresses 2 to 7. Apart from ``COUNTER_CLEAR``, which
+also clears address 9 in Release 2.2, the ports and the other registers are
+as in Release 2.1.
 
 Resets
 ------

@@ -109,8 +109,8 @@ Cycle 0 is the cycle in which a report is on the pins.
      - kill presented at the queue ports, restore presented at the rename
        port
    * - 6 to 10
-     - recovery window; the quarantine is released in the first cycle after
-       it
+     - rest of the recovery window, which is in progress from cycle 3 to
+       cycle 10; the quarantine is released in the first cycle after it
 
 Both latencies are 5 cycles, against bounds of 6 for the kill and 7 for the
 restore. The spare cycles are kept for a repeater stage if the wires need
@@ -597,3 +597,67 @@ their write registers by 28 to 31 ps and banks 4 to 7 trailed them by 29
 to 45 ps at SS. It misses the insertion, skew and bank targets. The spread lies between clock
 gate groups, not within them (runs/clock-tree.rst, section Delay buffers of
 the tree builder).
+
+Release 2.2 change
+------------------
+
+Release 2.2 adds the read-only register ``RECOVERY_CYCLES`` at register port
+address 9, which counts the ``core_clk`` cycles in which a recovery is in
+progress ("Pheasant-BRU interface", section Registers). Release 2.1 lacks it:
+there address 9 reads as zero and the counter clear covers addresses 2 to 7.
+The ports, pins, clocks, modes and latencies do not change, and neither do
+the other registers, except that ``COUNTER_CLEAR`` also clears address 9.
+
+Function
+~~~~~~~~
+
+``bru_csr`` gains a seventh counter, ``recovery_cycles``, stepped by the
+recovery window's ``in_progress`` from ``bru_recovery``. It has its own clock
+gate, whose enable is ``in_progress``, the counter clear or the core reset,
+like the six event counters. The read value at address 9 is the counter, and
+every other address reads as before. Since address 9 read as zero, the hold
+register's next value changes only in an access to address 9, where the
+counter's bits are ORed in.
+
+ECO on the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is taken as an ECO on Release 2.1's routed database, so that the
+released RTL, bench and flow scripts stay as they are and ``make`` still
+rebuilds Release 2.1. The RTL, model and bench changes are patches in
+``eco/``, which ``make eco-source`` applies to a copy in ``build/eco/src``,
+where the changed model also writes the cases. The copy is synthesized with
+the release's synthesis settings. That netlist is the equivalence reference
+of the ECO's sign-off configuration, ``signoff/pheasant_bru_eco1.toml``,
+which includes the same locked limits.
+
+The ECO stage (``eco/scripts/function.sh``) starts from the database of the
+release's last ECO round, before filler cells:
+
+* The new registers and their fan-in cones are copied from the changed RTL's
+  synthesis into the database (``eco/scripts/cone.py`` finds the cones back
+  to registers and ports that the release has). Registers keep their names
+  and become scan flip-flops, as the flow's scan swap makes them.
+* The read of address 9 is added by hand, because the hold register's cone in
+  the new synthesis is the whole read multiplexer. Address 9 read zero, so
+  each bit of the hold register's next value gains an OR with the counter's
+  bit, qualified by the access decode of address 9.
+* The new cells are placed by query: the counter and its cone at the centre
+  of the six counters' flip-flops, the clock gate beside the first
+  counter's gate, and the read terms beside their hold register flip-flops.
+  Every released cell is locked while the new ones are legalized, so no
+  released cell moves.
+* The clock gate hangs on the leaf buffer that clocks the other counters'
+  gates, and drives a BUFx12 SLVT root and four BUFx12 SLVT leaves of eight
+  flip-flops, the structure that the tree builder gave each of the six
+  counters.
+* The 32 flip-flops join the ``core_clk`` chain link nearest to them, in
+  order of distance, so one chain grows by 32, an even number, and keeps its
+  inversion. A BUFx4 from that link's scan enable drives their ``SE`` pins.
+* Setup, hold and slew are repaired on the release's extracted wires, with
+  every released cell and every net whose pins did not change held, so that
+  repair can reach only the new logic. The changed nets and the nets of the
+  cells within 1.5 um of a new cell are routed again with the flow's ECO route
+  attempts, which also clear the pins that the router stops on (DRT-1231).
+  One repair round on the extracted new wires follows, and the release's final
+  stage adds filler cells, extracts, reports and writes the GDS.
