@@ -23,7 +23,7 @@ index de1fe92..fde28ee 100644
          for address in COUNTERS:
              if counter_clear:
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 4df4b6e..e575602 100644
+index 4df4b6e..955e356 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -916,6 +916,7 @@ def replace(seed):
@@ -54,7 +54,52 @@ index 4df4b6e..e575602 100644
      # an older mispredict on the other side of a wrap of the ROB index, one cycle later or in the same
      # cycle on a higher link
      for wrap, same_cycle in ((512, False), (0, False), (512, True), (0, True)):
-@@ -1050,11 +1057,40 @@ def predicted_access(case, request):
+@@ -953,11 +960,44 @@ def replace(seed):
+         else:
+             script = {0: [(rng.randrange(LINKS), younger.tag, True)], 1: [(rng.randrange(LINKS), older.tag, True)]}
+         play(core, script, 16, keep=24)
++    link_seven_pairs(core)
+     sweep(core)
+     read_all(core, bru.COUNTERS)
+     return case
+ 
+ 
++def link_seven_pairs(core):
++    """Mispredicts on link 7 and on each other link in one cycle, both with wrap bit 0, link 7 older or
++    younger; against links 0 and 6 also replacing a younger recovery in progress."""
++    case = core.case
++    rng = case.rng
++    core.resolve_all(per_cycle=4)
++    core.wait_recovery_end()
++    base = core.count + 20
++    base += (32 - base) % 1024
++    core.count = base
++    core.fill(10)
++    for other_link in range(LINKS - 1):
++        for seven_older in (True, False):
++            for in_window in ((False, True) if other_link in (0, 6) else (False,)):
++                ordered = eligible(core, 14, keep=24)
++                older, younger = ordered[3], ordered[8]
++                assert older.count % 1024 < younger.count % 1024 < 512
++                seven, other = (older, younger) if seven_older else (younger, older)
++                # the pair must be ordered the other way if link 7 read its wrap bit as 1
++                assert bru.older(seven.count % 1024 | 512, other.count % 1024) != seven_older
++                pair = [(7, seven.tag, True), (other_link, other.tag, True)]
++                offset = 3 if in_window else 0
++                script = {offset: pair}
++                if in_window:
++                    script[0] = [(rng.randrange(LINKS), ordered[12].tag, True)]
++                first = case.n
++                play(core, script, offset + 16, keep=24)
++                events = case.events[first + offset + 2]
++                assert events.selection == ("replace" if in_window else "start"), events.selection
++                assert events.candidate.tag == older.tag
++
++
+ def same_rob(seed):
+     case = Case("same_rob", seed)
+     core = Core(case, latency=(200, 300))
+@@ -1050,11 +1090,40 @@ def predicted_access(case, request):
      return first_core_edge_after(reg_edge(request.start + 1)) + 1
  
  
@@ -96,7 +141,7 @@ index 4df4b6e..e575602 100644
      traffic = Traffic(core, take=0.9, mispredict=0.15, replace=0.5, wrong_path=0.1,
                        not_live=0.05, older_needed=6, low=16, high=30)
      wait_op(core, case.csr(True, bru.TAG_LIMIT, NUM_TAGS - 1), traffic)
-@@ -1065,7 +1101,7 @@ def core_reset(seed):
+@@ -1065,7 +1134,7 @@ def core_reset(seed):
          traffic.cycle()
      reset_core(core, 3, traffic)
      first_cycle_access(core)
@@ -105,7 +150,7 @@ index 4df4b6e..e575602 100644
      traffic.run(150)
  
      # one-cycle pulse while clears are in flight
-@@ -1082,6 +1118,21 @@ def core_reset(seed):
+@@ -1082,6 +1151,21 @@ def core_reset(seed):
      first_cycle_access(core, reports=8)
      traffic.run(120)
  
@@ -127,7 +172,7 @@ index 4df4b6e..e575602 100644
      # one cycle in reset at each step of a recovery, from the cycle before the selection on
      for phase in range(-1, 6):
          traffic.run(40)
-@@ -1106,7 +1157,7 @@ def core_reset(seed):
+@@ -1106,7 +1190,7 @@ def core_reset(seed):
          core.cycle([core.report(5, tag, True)], take=True)
      core.resolve_all()
      core.wait_recovery_end()
@@ -136,7 +181,7 @@ index 4df4b6e..e575602 100644
      return case
  
  
-@@ -1162,6 +1213,19 @@ def reg_reset_short(seed):
+@@ -1162,6 +1246,19 @@ def reg_reset_short(seed):
              traffic.cycle()
          case.set_reg_reset(request.ack_first + delay, request.ack_first + delay + 1)
          wait_op(core, request, traffic)
@@ -156,7 +201,7 @@ index 4df4b6e..e575602 100644
      core.resolve_all()
      core.wait_recovery_end()
      wait_op(core, case.csr(False, bru.RECOVERIES))
-@@ -1314,12 +1378,12 @@ def registers(seed):
+@@ -1314,12 +1411,12 @@ def registers(seed):
          wait_op(core, case.csr(True, address, 0xFFFFFFFE if address == bru.COUNTER_CLEAR else 0xFFFFFFFF))
      core.resolve_all()
      core.wait_recovery_end()
@@ -171,7 +216,7 @@ index 4df4b6e..e575602 100644
          wait_op(core, case.csr(False, address))
  
      # a limit below the live count keeps those tags live and stops offers above it
-@@ -1379,10 +1443,56 @@ def registers(seed):
+@@ -1379,10 +1476,56 @@ def registers(seed):
      core.cycle([core.report(0, ordered[0].tag, True)], take=False)
      core.idle(16, take=True)
      wait_op(core, request)
@@ -228,7 +273,7 @@ index 4df4b6e..e575602 100644
  def clear_reuse(seed):
      case = Case("clear_reuse", seed)
      core = Core(case, latency=(400, 500))
-@@ -1564,7 +1674,7 @@ def blind_request(seed):
+@@ -1564,7 +1707,7 @@ def blind_request(seed):
      traffic = Traffic(core, take=0.85, mispredict=0.2, replace=0.5, wrong_path=0.1,
                        not_live=0.05, low=8, high=50, duplicates=0.7, older_needed=3)
      addresses = [bru.LIVE_COUNT, bru.REPORTS_NOT_LIVE, bru.RECOVERIES, bru.REQUESTS_REFUSED, bru.TAG_LIMIT,
