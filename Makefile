@@ -173,11 +173,16 @@ final: eco3
 	cp $(RESULTS)/6_final.gds $(PRODUCTS)/final.gds
 	@head -11 $(REPORTS)/6_final_summary.txt
 
-# the whole signoff run, then the project's own checks of the routed design
+# Release 2.1 and its ECO, Release 2.2: each configuration's whole signoff
+# run and the project's own checks of its routed design, then the views of
+# Release 2.2
 signoff: final
 	status=0; \
 	signoff run signoff/pheasant_bru.toml -j $(NUM_CORES) --record --out build/signoff-full || status=$$?; \
-	$(MAKE) --no-print-directory own-final views || status=1; \
+	$(MAKE) --no-print-directory own-final || status=1; \
+	$(MAKE) --no-print-directory eco-final || exit 1; \
+	signoff run signoff/pheasant_bru_eco1.toml -j $(NUM_CORES) --record --out build/signoff-eco1 || status=$$?; \
+	$(MAKE) --no-print-directory eco-own-final views || status=1; \
 	exit $$status
 
 # The routed design is held to the floorplan and scan targets, its netlist to
@@ -201,7 +206,7 @@ own-final: final
 
 # feed points of the static drop analysis, written into the signoff configuration
 power-sources: place
-	openroad -python -exit scripts/gen_power_sources.py --odb $(PRODUCTS)/placed.odb --config signoff/pheasant_bru.toml
+	openroad -python -exit scripts/gen_power_sources.py --odb $(PRODUCTS)/placed.odb --config signoff/pheasant_bru_common.toml
 
 bench:
 	signoff run signoff/pheasant_bru.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench
@@ -254,5 +259,9 @@ ci-flow: place
 		check-placed-selftest check-floorplan-selftest check-no-64x256-selftest \
 		check-reset-x check-reset-x-selftest check-scan-shift check-scan-shift-selftest
 
-ci: model-check bench ci-flow
+ci: model-check bench ci-flow eco-ci
+
+.PHONY: eco-ci
+eco-ci: eco-bench eco-wrap-test eco-wrap-test-selftest
 include flow/views.mk
+include eco/eco.mk

@@ -11,7 +11,7 @@ VIEWS_PARASITICS = $(if $(filter 6_final,$(VIEWS_STAGE)),extract,estimate)
 # signals and the grid use M1 to M7, and the parent keeps M8 and M9
 VIEWS_CLOSED_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
 
-.PHONY: views views-source views-gds views-lef views-spef views-liberty views-netlist views-sdc \
+.PHONY: views-build views-source views-gds views-lef views-spef views-liberty views-netlist views-sdc \
 	views-pin-order check-abstract-selftest check-views-no-64x256 check-views-no-64x256-selftest
 
 # one openroad session, its log in logs/ beside the views
@@ -26,12 +26,13 @@ define views_session
 	echo "views: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(VIEWS)/logs/$(1).log
 endef
 
-views: views-gds views-lef views-liberty views-netlist views-sdc views-pin-order check-abstract-selftest \
+views-build: views-gds views-lef views-liberty views-netlist views-sdc views-pin-order check-abstract-selftest \
 	check-views-no-64x256 check-views-no-64x256-selftest
 	cd $(VIEWS) && sha256sum pheasant_bru* rename_pin_order.csv gen_rename_pin_order.py > SHA256SUMS
 	@ls -l $(VIEWS)
 
-views-source: $(if $(filter 6_final,$(VIEWS_STAGE)),final)
+VIEWS_NEEDS ?= $(if $(filter 6_final,$(VIEWS_STAGE)),final)
+views-source: $(VIEWS_NEEDS)
 	@test -f $(VIEWS_ODB) || { echo "views: FAIL, there is no $(VIEWS_ODB)"; exit 1; }
 	mkdir -p $(VIEWS)/logs $(VIEWS)/work
 
@@ -43,7 +44,7 @@ views-gds: views-source
 
 # The abstract is cut to the L and then checked, its supply pins against the
 # feed points of the drop analysis.
-VIEWS_FEEDS ?= signoff/pheasant_bru.toml
+VIEWS_FEEDS ?= signoff/pheasant_bru_common.toml
 
 views-lef: views-source
 	rm -f $(VIEWS)/pheasant_bru.lef $(VIEWS)/work/pheasant_bru_uncut.lef

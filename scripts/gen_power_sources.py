@@ -6,7 +6,7 @@ pitch, VDD and VSS alternating as on M7, and to feed each M7 strap at every
 crossing with M8 of its own net. The points are written as sources.VDD and
 sources.VSS of the [power] table.
 
-usage: openroad -python -exit scripts/gen_power_sources.py --odb DB --config signoff/pheasant_bru.toml
+usage: openroad -python -exit scripts/gen_power_sources.py --odb DB --config signoff/pheasant_bru_common.toml
 """
 
 import argparse
