@@ -37,7 +37,7 @@ checks and reports, run by the same `make signoff` on the same database.
 | reports per 1000 cycles | 8,000 | 8,000 | signoff, bench `workload` |
 | checkpoints per 1000 cycles | 1,000 | 1,000 | signoff, bench `workload` |
 | size | about 48,000 cells, `NUM_TAGS` 48 to 80 nearest it | 42,491 cells at synthesis, `NUM_TAGS` = 80 | signoff |
-| utilization of the L | 54% at RTL freeze | 55.2% of 19,724 um2 after placement at freeze (die 154.008 x 153.900 um, bounding box 23,702 um2); 59.4% routed now | 262ef59 (freeze), own |
+| utilization of the L | 54% at RTL freeze | **missed**: 55.2% of 19,724 um2 after placement at freeze, 1.2 points over (die 154.008 x 153.900 um, bounding box 23,702 um2); 59.4% routed now. The die was sized at 154 um, where the placed design then filled 54.4%. By freeze, with the second review's fixes in the RTL, the cells had grown by about 160 um2, and the die was not enlarged, which would have needed sides of about 155.7 um | 262ef59 (freeze), own |
 | SLVT share | at most 28% | 10.4% of 50,787 cells | own, on the routed netlist |
 | setup at SS with OCV | met in both modes | `func` +7.3 ps, `shift` +490.7 ps | signoff |
 | hold at SS, TT and FF | met | +5.2 ps at FF, +11.7 ps at TT, +25.8 ps at SS, in `func` and `shift` | signoff |
