@@ -182,7 +182,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-final || status=1; \
 	$(MAKE) --no-print-directory eco-final || exit 1; \
 	signoff run signoff/pheasant_bru_eco1.toml -j $(NUM_CORES) --record --out build/signoff-eco1 || status=$$?; \
-	$(MAKE) --no-print-directory eco-own-final views || status=1; \
+	$(MAKE) --no-print-directory eco-own-final eco-power-share eco-power-share-selftest views || status=1; \
 	exit $$status
 
 # The routed design is held to the floorplan and scan targets, its netlist to

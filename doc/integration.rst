@@ -9,17 +9,21 @@ table. Its ports and cycle timing are specified in "Pheasant-BRU interface",
 and its floorplan, clocks and budgets in "Pheasant-BRU implementation plan".
 Widths and pin counts here are for ``NUM_TAGS`` = 80.
 
-Release 2.1's layout, built by ``make signoff`` in an empty build folder on
-commit 78d557d, gives SIGNOFF PASS. The measured figures in this document
-come from the signoff run of that build, and from the project's own reports
-on its final database. The README lists what is
-still open.
+The views are those of Release 2.2: Release 2.1's layout, built by ``make
+signoff`` in an empty build folder on commit 78d557d, with the ECO that adds
+the register ``RECOVERY_CYCLES`` at address 9 ("Pheasant-BRU interface",
+section Registers). Release 2.1 lacks that register and is otherwise the
+same at every port. Both configurations give SIGNOFF PASS. The measured
+figures in this document come from the signoff run of Release 2.1's build,
+and from the project's own reports on its final database, unless they are
+named as Release 2.2's. The ECO moved none of them by more than 0.5 ps,
+except where this document says so. The README lists what is still open.
 
 Views
 -----
 
-``make views`` writes the views from the routed database into
-``build/pheasant_bru/views/``, each with its log in ``logs/``, and lists their
+``make views`` writes the views from the ECO's routed database into
+``build/pheasant_bru_eco1/views/``, each with its log in ``logs/``, and lists their
 checksums in ``SHA256SUMS``. A view that cannot be written, or that fails a
 check below, stops the target.
 
@@ -108,6 +112,44 @@ The clock tree path arcs of Release 2.1's models read, rise and fall:
 
 The early arcs include the banks and the early derate, so they read below
 the earliest register of the clock report.
+
+Release 2.2's models were written from the ECO's database in the same way.
+Of their 9,030 arcs, those that moved by more than 0.5 ps against Release
+2.1's are these (largest change of any table value):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - pins
+     - arcs
+     - SS
+     - FF
+   * - ``scan_in``, setup and hold
+     - 40 at SS, 27 at FF
+     - up to 11.8 ps (``scan_in[5]``)
+     - up to 8.0 ps
+   * - ``rpt_*``, setup and hold
+     - 1,344 at SS, 1,340 at FF
+     - up to 2.2 ps
+     - up to 1.8 ps
+   * - ``rn_clear_mask``, ``rn_tag_req``, ``rn_restore_map``
+     - 165 at SS, 163 at FF
+     - up to 1.9 ps
+     - up to 1.9 ps
+   * - ``csr_rdata``, ``csr_addr``
+     - 14 at SS, 2 at FF
+     - up to 1.3 ps
+     - up to 0.6 ps
+   * - ``scan_out``, clock to output
+     - 11 at SS, 10 at FF
+     - up to 1.9 ps
+     - up to 2.0 ps
+
+The ECO moved no released cell, but it routed again 839 nets around the new
+cells near the register port, and its clock gate loads one leaf of the
+``core_clk`` tree, which moves those arcs. The clock tree path arcs moved by
+less than 0.5 ps.
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``, so they have no arcs.
 The reset pins have setup arcs only, because they are asynchronous and pass a
 synchronizer inside. The model's area is the sum of the cells, not the L.
@@ -262,7 +304,7 @@ propagated inside the block.
      - south, middle
      - 1.25 ns
      - 10 ns
-     - 11,702 flip-flops and the eight banks
+     - 11,734 flip-flops and the eight banks (Release 2.1: 11,702)
    * - ``reg_clk``
      - east
      - 10 ns
@@ -486,7 +528,11 @@ placement. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the
      - ``core_clk``
      - 781
      - inverted
-   * - 1 to 6, 8 to 14
+   * - 2
+     - ``core_clk``
+     - 812 (Release 2.1: 780)
+     - as shifted in
+   * - 1, 3 to 6, 8 to 14
      - ``core_clk``
      - 780
      - as shifted in
@@ -498,7 +544,9 @@ placement. Chains 0 to 14 hold the ``core_clk`` flip-flops and chain 15 the
 The scan flip-flops (SDFH) hold the inverse of their scan input, so a chain
 of odd length inverts. The lengths are those of the chain file of the routed
 design, ``scan_chains.txt``, which lists every flip-flop by chain and
-position. A shift takes 781 ``core_clk`` cycles for the longest chain.
+position. A shift takes 812 ``core_clk`` cycles for the longest chain, chain
+2, which holds the 32 flip-flops of ``RECOVERY_CYCLES`` in Release 2.2
+(781 in Release 2.1).
 
 ``test_mode`` forces every clock gate open, and ``scan_en`` selects the scan
 input of every flip-flop. In ``shift`` both are 1 and both clocks run at

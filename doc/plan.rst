@@ -661,3 +661,36 @@ release's last ECO round, before filler cells:
   attempts, which also clear the pins that the router stops on (DRT-1231).
   One repair round on the extracted new wires follows, and the release's final
   stage adds filler cells, extracts, reports and writes the GDS.
+
+The chain that takes the new flip-flops grows from 780 to 812, so the
+``core_clk`` chains' lengths spread by 32 where the release held them within
+2. Spreading the 32 flip-flops over all fifteen chains would route scan
+links from the register port to chains that pass far from it, so the ECO's
+own floorplan check allows a spread of 34, and a shift takes 812 cycles
+instead of 781.
+
+The ECO configuration's ``[frozen]`` table keeps the ports, pin shapes, pin
+order, outline, the placement of every released cell and the clock tree.
+The clock tree's exceptions are the new clock gate, its root and leaf
+buffers and the 32 flip-flops, which are that gate's sinks. Its goals are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``
+     - 508
+     - 1% of Release 2.1's 50,787 cells
+   * - ``cells_moved``
+     - 0
+     - released cells are locked while the new ones are legalized
+   * - ``nets_rerouted``
+     - 1,000
+     - the edit clears 768 nets before the router runs: the 284 that the
+       change touches (193 between new cells, 91 released nets with new
+       pins) and the nets of the released cells within 1.5 um of a new
+       cell. The router's later passes can move nets around the first
+       pass's violations, for which a third more is allowed.

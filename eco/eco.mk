@@ -113,13 +113,16 @@ views: eco-final
 	$(MAKE) --no-print-directory views-build RESULTS=$(ECO_RESULTS) PRODUCTS=$(ECO_PRODUCTS) VIEWS_NEEDS=
 
 # the project's own checks of the ECO's routed design, as for the release
+# The new flip-flops lengthen one chain by 32, so the chains' spread may grow
+# from the release's 2 to 34.
 ECO_OWN := build/own-eco1
+ECO_CHAIN_SPREAD := 34
 eco-own-final: eco-final
 	mkdir -p $(ECO_OWN)
 	$(ORFS) $(addprefix print-,$(FLOORPLAN_SETTINGS)) > $(ECO_OWN)/floorplan_settings.txt
 	openroad -threads 1 -python -exit scripts/check_floorplan.py --odb $(ECO_PRODUCTS)/final.odb --routed \
 		--settings $(ECO_OWN)/floorplan_settings.txt --pin-order flow/rename_pin_order.csv \
-		--chains $(ECO_PRODUCTS)/scan_chains.txt | tee $(ECO_OWN)/floorplan.log
+		--chains $(ECO_PRODUCTS)/scan_chains.txt --chain-spread $(ECO_CHAIN_SPREAD) | tee $(ECO_OWN)/floorplan.log
 	$(PYTHON_EXE) scripts/check_slvt_share.py $(ECO_RESULTS)/6_final.v | tee $(ECO_OWN)/slvt.log
 	$(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: *//' | tr ' ' '\n' | grep . > $(ECO_OWN)/lef_set.txt
 	$(PYTHON_EXE) scripts/check_no_64x256.py $(ECO_PRODUCTS)/synth.v $(ECO_RESULTS)/6_final.v $(ECO_PRODUCTS)/final.gds \
@@ -133,3 +136,19 @@ eco-own-final: eco-final
 # design, bench and the wrap test of the changed copy, for CI
 eco-bench: eco-source
 	signoff run signoff/pheasant_bru_eco1.toml --only lock,design,bench -j 4 --out build/signoff-eco-bench
+
+# power of the added cells, from the ECO's signoff run
+ECO_SIGNOFF := build/signoff-eco1
+.PHONY: eco-power-share eco-power-share-selftest
+eco-power-share:
+	$(PYTHON_EXE) eco/scripts/power_share.py --instances $(ECO_SIGNOFF)/power/instances.tsv \
+		--cells $(ECO_RESULTS)/eco1_cells.txt | tee $(ECO_OWN)/power_share.log
+
+# A cell that the power table lacks must be refused, not counted as zero.
+eco-power-share-selftest:
+	mkdir -p $(ECO_OWN)
+	{ cat $(ECO_RESULTS)/eco1_cells.txt; echo eco1_not_placed; } > $(ECO_OWN)/cells_with_missing.txt
+	! $(PYTHON_EXE) eco/scripts/power_share.py --instances $(ECO_SIGNOFF)/power/instances.tsv \
+		--cells $(ECO_OWN)/cells_with_missing.txt > $(ECO_OWN)/power_share_selftest.log 2>&1
+	grep -q '^FAIL 1 added cells have no power row, such as eco1_not_placed' $(ECO_OWN)/power_share_selftest.log
+	@echo "power share self-test: the missing cell was refused"

@@ -567,6 +567,29 @@ Runs
      - 0
      - 0 router violations; signoff's drc passed
      - 50,787 cells, 10.4% SLVT, 59.4% of the L routed
+   * - Release 2.2 trial: ECO stage with its nets made before the
+       incremental global route (Recovery cycle counter as an ECO, section
+       What failed on the way)
+     - ECO scripts before 4bb88d9, not committed
+     - signoff, SIGNOFF FAIL (routing, lvs, parasitics: 117 open nets;
+       frozen before its exceptions; record)
+     - +7.4
+     - 0
+     - met (+5.2 ps at FF)
+     - 0
+     - 117 open nets
+     - 230 cells added
+   * - Release 2.2: ``make eco-final`` on Release 2.1's empty-folder build
+       (Recovery cycle counter as an ECO)
+     - 4bb88d9 and the power share script
+     - signoff of ``pheasant_bru_eco1``, SIGNOFF PASS (29 passed); own
+       checks and views passed
+     - +7.4
+     - 0
+     - met (+5.2 ps at FF)
+     - 0
+     - 0 router violations; signoff's drc passed
+     - 51,017 cells (230 added, 0 moved), 10.4% SLVT
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -452,7 +452,7 @@ def output_net(inst):
     return None
 
 
-def check_chains(results, block, path):
+def check_chains(results, block, path, max_spread):
     declared, chains = read_chains(path)
     insts = {inst.getName(): inst for inst in block.getInsts()}
     problems = []
@@ -499,9 +499,9 @@ def check_chains(results, block, path):
 
     lengths = [len(chains.get(index, [])) for index in range(CHAINS - 1)]
     spread = max(lengths) - min(lengths) if lengths else -1
-    results.check("scan chains", not problems and 0 <= spread <= 2,
-                  f"{len(listed)} flops, core_clk chains of {min(lengths)} to {max(lengths)}, reg_clk chain of "
-                  f"{len(chains.get(CHAINS - 1, []))} {problems[:5]}")
+    results.check("scan chains", not problems and 0 <= spread <= max_spread,
+                  f"{len(listed)} flops, core_clk chains of {min(lengths)} to {max(lengths)} "
+                  f"(spread at most {max_spread}), reg_clk chain of {len(chains.get(CHAINS - 1, []))} {problems[:5]}")
 
 
 def main():
@@ -511,6 +511,8 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--chains", help="chain list of the scan stitch")
     parser.add_argument("--routed", action="store_true", help="report the utilization without judging it")
+    parser.add_argument("--chain-spread", type=int, default=2,
+                        help="largest difference in length between two core_clk chains")
     args = parser.parse_args()
 
     try:
@@ -536,7 +538,7 @@ def main():
     check_layers(results, block, settings)
     if args.chains:
         try:
-            check_chains(results, block, args.chains)
+            check_chains(results, block, args.chains, args.chain_spread)
         except (OSError, CannotRun) as error:
             results.check("scan chains", False, f"cannot run: {error}")
     else:

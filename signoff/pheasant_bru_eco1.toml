@@ -20,3 +20,11 @@ max = 508
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the edit clears the 284 nets that the change touches and the nets of the
+# released cells within 1.5 um of a new cell, 768 in all, before the router
+# runs; its later passes may move nets around the first pass's violations,
+# for which a third more is allowed
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -1,0 +1,168 @@
+Recovery cycle counter as an ECO (Release 2.2)
+==============================================
+
+Runs: ``make eco-final`` and the ECO configuration's signoff run, in the
+working checkout whose build folder holds the empty-folder build of commit
+78d557d (Release 2.1's layout), at eight threads. Every Release 2.1 stage
+was up to date, so the ECO started from that build's own database. The ECO
+stage's scripts are those of commit 4bb88d9 with ``eco/scripts/power_share.py``
+added, which is a listed input of the stage, so the stage ran again for it.
+An empty-folder ``make signoff`` of Release 2.2 was not run (see Not run).
+
+The change
+----------
+
+The RTL patch adds a 32-bit counter with its own clock gate to ``bru_csr``,
+stepped by the recovery window's ``in_progress``, and its read at address 9.
+Synthesis of the patched copy gives 44,534 cells against the release's
+42,491, although the change itself is about 250 cells: synthesis
+restructures the netlist as a whole, and 2,041 of the release's cell names
+are gone from it. Only the new registers' fan-in cones are taken from it:
+
+::
+
+    cone: 33 new registers and clock gates, 118 cells in their cones, 16 boundary nets
+
+The 16 boundary nets are the output nets of released registers (the
+recovery window, the access decode's registers, the reset synchronizers and
+the register port's address, write and data registers) and ``test_mode``.
+
+ECO stage
+---------
+
+::
+
+    eco: timing before the change
+    worst slack max 7.35
+    worst slack min 5.19
+    eco: 32 flops on chain 2 after u_csr.g_counter\[2\].count\[19\]$_SDFF_PP0_, before u_csr.g_counter\[2\].count\[21\]$_SDFF_PP0_
+    eco: 193 nets between new cells only
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 1 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    eco: 230 cells added, 230 cells new, resized or moved, 822 cells with them and around them, 284 nets changed, 768 nets to route again of 51767
+    route step incremental: 600 violations after 435 s
+    route step 1: 85 violations after 699 s (5 -5 3 8 8 8 0.95 0 1)
+    route step 2: 0 violations after 34 s (7 -3 8 8 32 16 0.95 0 0)
+    route steps: 3 run, 0 violations
+    eco: 0 cells added, 0 cells new, resized or moved, 0 cells with them and around them, 0 nets changed, 0 nets to route again of 51767
+
+The 230 cells are the 33 registers and gate, their 118 cone cells, the
+address 9 read (four decode gates and 64 terms), the root and four leaf
+clock buffers, the scan enable buffer and five buffers that repair put on
+the decode's 32-load net. The router needed one attempt and stopped on no
+pin (no DRT-1231). On its extracted wires the repair round found nothing to
+do (setup +7.36 ps, hold +5.19 ps), so nothing was routed again.
+
+Stage minutes: extraction of the released database, edit and repair 2.5,
+route 20.3, extraction and repair round 3.0, final stage (filler cells,
+report, GDS) 3.2.
+
+Sign-off
+--------
+
+``signoff run signoff/pheasant_bru_eco1.toml --record`` on that database:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 141 s
+            note: compared only with scan_en = 0, test_mode = 0
+    PASS  frozen       7 of 7 items passed, 199 s
+            note: clock_tree: frozen.except allows 38 changes
+    PASS  rtl          7 of 7 items passed, 764 s
+            note: not a full proof: 7 of 38272 compare points rest on 20000 random cycles (u_csr.hold_data[0], u_csr.hold_data[1], u_csr.hold_data[2] and 4 more)
+    PASS  mutants      2 of 2 items passed, 761 s
+    SIGNOFF PASS pheasant_bru-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``rtl`` check's seven random points are hold register bits, whose
+comparison against the RTL's read multiplexer the proof did not finish. The
+``equiv`` check against the patched RTL's synthesis proved every point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - Release 2.1
+     - Release 2.2
+   * - setup at SS, ``func``
+     - +7.3 ps
+     - +7.4 ps (the same path)
+   * - hold at FF, both modes
+     - +5.2 ps
+     - +5.2 ps
+   * - ``core_clk`` registers at SS (own clock report)
+     - 292.7 to 364.2 ps (71.5 ps)
+     - 292.8 to 364.3 ps (71.5 ps), 11,734 flip-flops
+   * - the same at FF
+     - 181.6 to 234.0 ps
+     - 181.7 to 234.5 ps
+   * - banks ahead of their write registers, SS / FF
+     - 70.2 to 81.8 / 39.4 to 50.4 ps
+     - 70.2 to 81.9 / 39.4 to 50.5 ps
+   * - clock slew at TT
+     - 44.2 ps
+     - 44.2 ps
+   * - cells after route
+     - 50,787
+     - 51,017 (10.4% SLVT)
+   * - power, bench workload at TT
+     - 72.97 mW
+     - 72.98 mW, of which the 230 added cells draw 0.0105 mW
+   * - static IR drop
+     - 1.33%
+     - 1.33% (VSS), 1.20% (VDD)
+   * - frozen: cells added, removed, resized, moved
+     -
+     - 230, 0, 0, 0
+   * - frozen: nets rerouted
+     -
+     - 839
+   * - mutants caught, general / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+The counter's share is the ECO's own report (``make eco-power-share``), from
+signoff's per-instance power table of the same run. Both powers come from
+their own bench's workload run, which in Release 2.2 also reads address 9.
+
+The project's own checks on the ECO database (``make eco-own-final``)
+passed: floorplan and pin sides, the chains (780 to 812), SLVT share 10.4%
+of 51,017 cells, no 64x256 reference, scan shift through all sixteen chains
+(846 shift cycles), and the four-state reset simulation of the ECO's
+netlist.
+
+What failed on the way
+----------------------
+
+* The first signoff run of a trial database failed ``routing``, ``lvs`` and
+  ``parasitics`` with 117 open nets, all between new cells
+  (``eco1._01084_ (eco1_cell_91/A on M1 ... does not reach eco1_cell_9/A)``).
+  The edit made its nets before ``global_route -start_incremental``, so they
+  had no guides and the router left them unrouted. The incremental global
+  route now starts before the first edit.
+* The repair round then stopped on ``[ERROR RSZ-3006] Failed to insert buffer
+  before loads for net core_rst``. Repair was held only on the nets whose
+  pins had not changed, and the reset net, which the new cone also loads,
+  was near its slew margin. Repair is now held on every net with a released
+  pin, so it can act only between new cells.
+* The first mutant run on the changed RTL left a new survivor: link 7's
+  wrap bit held at 1 in one instance of the age compare. The bench's
+  ``replace`` run gained same-cycle mispredicts of link 7 against every
+  other link, both with wrap bit 0, and catches it now. The four survivors
+  left are those of Release 2.1 (runs/bench-mutants.rst).
+* The own floorplan check failed on the chains' spread (780 to 812, against
+  its limit of 2). The plan now gives the ECO a spread of 34, with the
+  reason, and the check takes the limit as an option.
+* The trial signoff run also failed ``frozen`` on the 38 clock tree
+  changes, before the exceptions were listed, and ``record`` before the first
+  ``--record``.
+
+Not run
+-------
+
+* ``make signoff`` of Release 2.2 in an empty build folder on a clean
+  clone. It would rebuild Release 2.1 (about 3 hours 50 minutes) before the
+  ECO, and did not fit in the time left.
+* ``signoff run --release`` on the ECO configuration from such a build.

@@ -9,9 +9,16 @@ checkpoint of the mispredicted branch. It is one flat block, `pheasant_bru`,
 on the ASAP7 kit at 800 MHz (SS, 0.63 V, 100 C), with eight fakeram7_128x64
 checkpoint banks, on an L-shaped die whose notch holds the rename map table.
 
-![routed block of Release 2.1 (commit 78d557d): cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
+![routed block of Release 2.2 (Release 2.1's layout of commit 78d557d with the ECO of section Release 2.2): cells coloured by unit, the eight checkpoint banks, and the ports on the edges coloured by interface](runs/layout.png)
 
 The routing layers of Release 2.0's layout (commit 82abb93) are drawn in `runs/detailed-route.png`.
+
+Release 2.2 adds one register, `RECOVERY_CYCLES` at register port address
+9, as a functional ECO on Release 2.1's routed database. Its sign-off
+configuration gives SIGNOFF PASS (29 checks) on the ECO's database, built on
+the database of Release 2.1's empty-folder build, with 230 cells added and
+none moved. Release 2.2 is not yet signed off from an empty build folder,
+since that run was not made (section Release 2.2).
 
 Release 2.1 is signed off. `make signoff` in an empty build folder on a
 clean clone of commit 78d557d gives **SIGNOFF PASS** (27 checks passed), and
@@ -101,7 +108,22 @@ Closed:
   stage's stock drop analysis dropped. It meets the plan's insertion, skew
   and bank targets on the routed and extracted database of Release 2.1.
 
-Open (Release 2.1's missed targets, section Release 2.1):
+- Release 2.2's ECO (`RECOVERY_CYCLES` at address 9): the change in the
+  specification and the plan, reviewed before the RTL patch (findings E1 to
+  E7), model, bench and RTL patches, the wrap test, the ECO stage and its
+  sign-off configuration. SIGNOFF PASS on the ECO's database, built on
+  Release 2.1's empty-folder build; own checks and views passed.
+
+Open:
+- Release 2.2 has not been built and signed off from an empty build folder
+  (`make signoff` on a clean clone, then `--record` and `--release` on the
+  ECO configuration). Its figures come from the ECO run on Release 2.1's
+  empty-folder build.
+- The ECO stage's inputs are every file in `eco/scripts/`, so a change to a
+  script that the stage does not run (such as the power share report)
+  makes it run again.
+
+Release 2.1's missed targets (section Release 2.1):
 - hold buffers: 2,500 against the target of at most 2,266, half of
   Release 2.0's 4,533. 2,135 of them sit on input ports (928 on the rename
   snapshot map, 899 on the report targets), which need about 30 ps of path
@@ -111,7 +133,9 @@ Open (Release 2.1's missed targets, section Release 2.1):
   logic 2.93 mW against 3.54 mW; leakage is 1.21 mW against 1.13 mW.
 - a route attempt of an ECO stage can stop on a pin without an access point
   (DRT-1231); each costs 18 to 26 minutes, and its cause was not found
-  (section Release 2.1).
+  (section Release 2.1). Release 2.2's ECO route met none.
+- utilization at freeze: 55.2% of the L's core against the specification's
+  54%, 1.2 points over (targets table).
 
 `signoff/pending` is empty. The records of the runs, and the table of them,
 are in `runs/`.
@@ -124,6 +148,73 @@ gave:
 and wrote the figures in `runs/signoff.csv` (commit 1987b4c). The clone has
 no locked limits beside it, so the lock check had nothing to compare there;
 `signoff lock` in the working checkout gives LOCK PASS.
+
+## Release 2.2
+
+Release 2.2 adds the read-only register `RECOVERY_CYCLES` at address 9,
+which counts the `core_clk` cycles in which a recovery is in progress
+("Pheasant-BRU interface", section Registers). `COUNTER_CLEAR` now clears it
+too. Ports, pins, clocks, modes, latencies and the other registers are
+unchanged. The change is an ECO on Release 2.1's routed database (plan,
+section Release 2.2 change):
+
+- `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch` change a copy of
+  the RTL, the reference model and the bench in `build/eco/src`. The
+  released `rtl/`, `tb/`, `model/` and flow scripts are unchanged, so `make`
+  still builds Release 2.1's database.
+- `make eco1` copies the new registers' fan-in cones from the changed
+  RTL's synthesis into Release 2.1's routed database, adds the read of
+  address 9, hangs the new clock gate on the counters' leaf buffer, links
+  the 32 flip-flops into scan chain 2, repairs only the new nets and routes
+  them with the flow's ECO route attempts (`eco/scripts/function.sh`).
+  `make eco-final` adds filler cells, extracts and writes the GDS.
+- `signoff/pheasant_bru_eco1.toml` includes the same locked limits, with a
+  `[frozen]` table (ports, pins, pin order, outline, placement and clock
+  tree, the new counter's gate, buffers and flip-flops excepted) and the
+  ECO's goals: at most 508 cells added, none moved, at most 1,000 nets
+  routed again (the plan derives the bound).
+
+| figure | Release 2.1 | Release 2.2 (ECO) | target |
+|---|---|---|---|
+| signoff | PASS, 27 checks | PASS, 29 checks (equivalence with the changed RTL's synthesis, bench, coverage, mutants and crossings on the changed RTL, frozen) | PASS, met |
+| setup at SS, `func` | +7.3 ps | +7.4 ps | met at every corner, met |
+| hold at FF, both modes | +5.2 ps | +5.2 ps | met |
+| `core_clk` skew, latest arrival at SS (own clock report) | 71.5 ps, 364.2 ps | 71.5 ps, 364.3 ps | at most 80 and 400 ps, met |
+| banks ahead of their write registers, SS / FF | 70.2 to 81.8 / 39.4 to 50.4 ps | 70.2 to 81.9 / 39.4 to 50.5 ps | 65 to 100 / at least 35 ps, met |
+| cells added, removed, resized, moved (frozen) | | 230, 0, 0, 0 | at most 508 added, none moved, met |
+| nets routed again (frozen) | | 839 | at most 1,000, met |
+| cells after route, SLVT share | 50,787, 10.4% | 51,017, 10.4% | at most 28%, met |
+| power, bench workload at TT | 72.97 mW | 72.98 mW, of which the added cells draw 0.0105 mW | reported |
+| static IR drop | 1.33% | 1.33% | at most 2.5%, met |
+| scan chains (own scan shift) | 780 and 781 | 780 to 812, chain 2 holding the new flip-flops | shift through all sixteen, met |
+| mutants caught, general / control | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 85% / 70%, met |
+
+Figures of Release 2.2 are from `signoff run signoff/pheasant_bru_eco1.toml
+--record` on the ECO's database (rows `pheasant_bru-eco1` in
+`runs/signoff.csv`) and from the project's own checks on it (`make
+eco-own-final`, `make eco-power-share`), all passed. The ECO ran with `make
+eco-final` in the build folder of Release 2.1's empty-folder build of commit
+78d557d, whose stages were all up to date.
+
+| stage | minutes | result |
+|---|---|---|
+| changed copy and its synthesis | 1.4 | 44,534 cells; 33 new registers and clock gate, 118 cells in their cones (synthesis timed in an earlier run of the same inputs, up to date in this one) |
+| extraction, edit and repair | 2.5 | 230 cells added, 284 nets changed, 768 nets cleared |
+| route | 20.3 | one attempt, no DRT-1231 stop, no violation |
+| extraction and repair round | 3.0 | setup +7.36 ps, hold +5.19 ps, nothing to repair |
+| fill, final report and GDS | 3.2 | |
+| signoff run | 13.9 | SIGNOFF PASS |
+
+Release 2.1 is still built as before: `make signoff` builds its database
+first, signs it off with `signoff/pheasant_bru.toml` and runs its own
+checks, then builds and signs off the ECO, runs the ECO's own checks and
+writes the views of Release 2.2. `make final` alone stops at Release 2.1's
+database.
+
+Not done: `make signoff` of Release 2.2 in an empty build folder on a clean
+clone, and `signoff run --release` on the ECO configuration from it. The run
+would take about 4 hours 50 minutes. The record of the ECO's runs, and of
+what failed on the way, is runs/release-2.2.rst.
 
 ## Release 2.1
 
@@ -260,11 +351,15 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make electrical` | each net over 290 ps of extracted slew gets a buffer beside a slow driver, a stronger buffer in place, or a buffer at its far loads, and each register clock leaf over 62 ps at SS is split by a copy of its buffer; the changed nets and their neighbours are routed again (`flow/scripts/eco_electrical.sh`) |
 | `make eco3` | a third ECO round on the slew stage's result, for the timing that its edits moved; its result is what `make final` reads |
 | `make signoff` | the flow to GDS, the full `signoff run` with its figures recorded in `runs/signoff.csv`, the project's own checks of the routed design and the views |
-| `make views` | the hand-off views (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
+| `make views` | the hand-off views of Release 2.2, from the ECO's final database (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
 | `make report-clocks`, `make report-cells` | the clock report (arrivals at the register clock pins and each bank's lead over the registers that write it, at SS and FF) and the cell growth report (cells by kind, clock cells by threshold voltage, hold buffers by cause) of a database (`CLOCK_ODB`, `CELLS_ODB`) |
 | `make report-critical-paths` | slack at SS of the plan's three critical paths, with their SLVT share (`CRITICAL_ODB`, `CRITICAL_SDC`, `CRITICAL_SPEF`) |
 | `make layout-picture` | a PNG of the placed block (`PICTURE_ODB`, `PICTURE_PNG`): units in colour, banks numbered, ports by interface |
 | `make setup` | deletes the withdrawn fakeram7_64x256 views from the installed platform |
+| `make eco-source` | the changed copy of Release 2.2 in `build/eco/src`: the patches in `eco/` applied to the RTL, model and bench, and its cases written by the changed model |
+| `make eco1`, `make eco-final` | the ECO of Release 2.2 on Release 2.1's routed database, then fill, extraction, the final report and GDS |
+| `make eco-own-final`, `make eco-power-share` | the project's own checks of the ECO's database, and the power of the cells it added |
+| `make eco-wrap-test` | the recovery cycle counter across its wrap at 2^32, on the changed RTL of the register unit |
 
 `make ci` checks the committed test cases against the reference model, runs
 `signoff run signoff/pheasant_bru.toml --only lock,design,bench,mutants,coverage`,
@@ -273,7 +368,9 @@ takes the flow through placement at eight threads, checks the placed design
 every supply connected), the floorplan and scan targets, that nothing
 references the 64x256 macro, the scan shift and four-state reset simulations,
 each of those checks on a bad input, and runs `signoff run --early` on the
-placed database. `.ci/run` installs what is
+placed database. For Release 2.2 it applies the patches to a copy, runs
+`signoff run signoff/pheasant_bru_eco1.toml --only lock,design,bench` on it,
+and runs the wrap test and its self-test. `.ci/run` installs what is
 missing and runs it with an empty HOME.
 
 Build results go to `build/`, which is not committed.
