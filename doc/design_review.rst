@@ -494,7 +494,9 @@ changed bench, on the changed RTL (``signoff/pheasant_bru_eco1.toml``).
        layout or an RTL change after freeze.
      - The plan's section on the change says that it is an ECO, with its
        patches, chain, clock and sign-off configuration.
-     - ``make signoff`` (both configurations)
+     - the ECO run and its signoff run (runs/release-2.2.rst); ``make
+       signoff`` of both configurations from an empty build folder has not
+       been run
    * - E7
      - minor
      - The cycle in which a counter clear acts was not stated, so a clear in

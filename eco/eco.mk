@@ -10,7 +10,7 @@ ECO_LOGS := $(ECO_WORK)/logs/asap7/pheasant_bru/base
 ECO_REPORTS := $(ECO_WORK)/reports/asap7/pheasant_bru/base
 ECO_STAMPS := $(ECO_WORK)/stamps
 ECO_PRODUCTS := build/pheasant_bru_eco1
-ECO_SCRIPTS_ALL := $(wildcard eco/scripts/*)
+ECO_STAGE_SCRIPTS := $(addprefix eco/scripts/,cone.py function.sh function.tcl repair.tcl)
 
 .PHONY: eco-source eco-synth eco1 eco-final eco-wrap-test eco-wrap-test-selftest eco-signoff eco-own-final eco-bench
 
@@ -63,7 +63,7 @@ ECO_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # started from Release 2.1's last routed stage
 eco1: final eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(call eco_stage,eco1,synth,$(ECO_SCRIPTS_ALL) $(ECO_SCRIPTS) $(STAMPS)/final,\
+	$(call eco_stage,eco1,synth,$(ECO_STAGE_SCRIPTS) $(ECO_SCRIPTS) $(STAMPS)/final,\
 		cp $(RESULTS)/5_2_eco3.odb $(ECO_RESULTS)/5_2_released.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
 		cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/released_scan_chains.txt && \

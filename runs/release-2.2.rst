@@ -5,9 +5,12 @@ Runs: ``make eco-final`` and the ECO configuration's signoff run, in the
 working checkout whose build folder holds the empty-folder build of commit
 78d557d (Release 2.1's layout), at eight threads. Every Release 2.1 stage
 was up to date, so the ECO started from that build's own database. The ECO
-stage's scripts are those of commit 4bb88d9 with ``eco/scripts/power_share.py``
-added, which is a listed input of the stage, so the stage ran again for it.
-An empty-folder ``make signoff`` of Release 2.2 was not run (see Not run).
+stage's scripts are those of commit 4bb88d9. That run still listed every file
+in ``eco/scripts/`` as an input of the stage, so adding the power share
+report ran the stage again. Its inputs are now only the scripts that it runs,
+and the stage, run once more with that list, gave the same final netlist,
+DEF (apart from its date) and chain file. An empty-folder ``make signoff``
+of Release 2.2 was not run (see Not run).
 
 The change
 ----------
@@ -62,7 +65,9 @@ report, GDS) 3.2.
 Sign-off
 --------
 
-``signoff run signoff/pheasant_bru_eco1.toml --record`` on that database:
+``signoff run signoff/pheasant_bru_eco1.toml --record`` on that database
+(``--release`` on commit ac231ec, in the same checkout, then gave SIGNOFF PASS
+with 30 checks, the lock, the record and the nets goal among them):
 
 ::
 

@@ -119,9 +119,6 @@ Open:
   (`make signoff` on a clean clone, then `--record` and `--release` on the
   ECO configuration). Its figures come from the ECO run on Release 2.1's
   empty-folder build.
-- The ECO stage's inputs are every file in `eco/scripts/`, so a change to a
-  script that the stage does not run (such as the power share report)
-  makes it run again.
 
 Release 2.1's missed targets (section Release 2.1):
 - hold buffers: 2,500 against the target of at most 2,266, half of
