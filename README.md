@@ -202,6 +202,13 @@ eco-final` in the build folder of Release 2.1's empty-folder build of commit
 | fill, final report and GDS | 3.2 | |
 | signoff run | 13.9 | SIGNOFF PASS |
 
+| run | verdict |
+|---|---|
+| `signoff run signoff/pheasant_bru_eco1.toml --record` on the ECO database | SIGNOFF PASS, 29 checks passed; rows `pheasant_bru-eco1` of `runs/signoff.csv` (commit ac231ec) |
+| `signoff run signoff/pheasant_bru_eco1.toml --release` on ac231ec, same checkout and database | SIGNOFF PASS, 30 checks passed, the lock, the record and the goals among them |
+| `signoff run signoff/pheasant_bru.toml --release` on ac231ec, on Release 2.1's database | SIGNOFF PASS, 29 checks passed, after its configuration was split to share its body with the ECO's |
+| `make eco-own-final`, `make eco-power-share`, `make views` on the ECO database | passed |
+
 Release 2.1 is still built as before: `make signoff` builds its database
 first, signs it off with `signoff/pheasant_bru.toml` and runs its own
 checks, then builds and signs off the ECO, runs the ECO's own checks and
