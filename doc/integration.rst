@@ -16,8 +16,8 @@ section Registers). Release 2.1 lacks that register and is otherwise the
 same at every port. Both configurations give SIGNOFF PASS. The measured
 figures in this document come from the signoff run of Release 2.1's build,
 and from the project's own reports on its final database, unless they are
-named as Release 2.2's. The ECO moved none of them by more than 0.5 ps,
-except where this document says so. The README lists what is still open.
+named as Release 2.2's. Where the ECO moved a figure by more than 0.5 ps,
+this document gives Release 2.2's value as well. The README lists what is still open.
 
 Views
 -----
@@ -596,6 +596,11 @@ and constraints of Release 2.1 with the SS SPEF of its signoff run.
      - +387.9 ps
      - 32.6% of 810
 
+The same report on Release 2.2's final database gives +980.3 ps for the
+snapshot read, +512.6 ps to the rename port, +407.5 ps for the compare and
+select, +29.5 ps to the queue ports and +387.9 ps to the matrix. The two
+that moved run past the register port, where the ECO routed nets again.
+
 The SLVT share is counted over the cells of the worst path to each of the
 100 worst endpoints of a row (80 for the kill vector). Over all rows it is
 18.3% of 1,702 cells, against 10.4% of the whole routed netlist and the limit
@@ -697,7 +702,10 @@ from a simulation without cell delays, so glitch power is left out.
 Over the window the block takes 182.4 nJ. The cells other than the banks
 take 30.7 mW, which rests on the kit's libraries alone; 1.21 mW of the
 total is leakage. Release 2.0 took 71.0 mW, 14.9 mW of it in the clock
-network, whose buffers were LVT; Release 2.1's are SLVT.
+network, whose buffers were LVT; Release 2.1's are SLVT. Release 2.2 takes
+72.98 mW on its own bench's workload, of which the 230 cells that the ECO
+added draw 0.0105 mW (``make eco-power-share``, from the per-instance table
+of its signoff run). Its drop is the same as Release 2.1's to 0.01 mV.
 
 Estimates
 ---------
