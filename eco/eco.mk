@@ -51,7 +51,7 @@ define eco_stage
 	fi
 endef
 
-ECO_ENV := FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
+ECO1_ENV := FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
 	NUM_CORES=$(NUM_CORES) NUM_TAGS=$(NUM_TAGS) DONT_USE_CELLS='$(DONT_USE)' \
 	RESULTS=$(ECO_RESULTS) LOGS=$(ECO_LOGS) ECO_CONE=$(ECO_RESULTS)/eco1_cone.tcl \
 	ECO_CHAINS_IN=$(ECO_RESULTS)/released_scan_chains.txt ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt
@@ -69,7 +69,7 @@ eco1: final eco-synth
 		cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/released_scan_chains.txt && \
 		$(PYTHON_EXE) eco/scripts/cone.py --before $(PRODUCTS)/synth.v --after $(ECO_PRODUCTS)/synth.v \
 			--out $(ECO_RESULTS)/eco1_cone.tcl && \
-		env $(ECO_ENV) eco/scripts/function.sh 5_2_released.odb,\
+		env $(ECO1_ENV) eco/scripts/function.sh 5_2_released.odb,\
 		$(ECO_RESULTS)/eco1.odb)
 	@grep -h '^eco: \|^route step\|^cone' $(ECO_LOGS)/eco1_function.log $(ECO_LOGS)/eco1_route_*.log \
 		$(ECO_LOGS)/eco1_repair.log 2>/dev/null || true
