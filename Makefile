@@ -259,7 +259,24 @@ ci-flow: place
 		check-placed-selftest check-floorplan-selftest check-no-64x256-selftest \
 		check-reset-x check-reset-x-selftest check-scan-shift check-scan-shift-selftest
 
-ci: model-check bench ci-flow eco-ci
+ci: model-check bench ci-flow eco-ci check-make-names check-make-names-selftest
+
+# The makefiles are read as one, so a name that a later one assigns again
+# changes the earlier one's recipes too (scripts/check_make_names.py). The
+# self-test adds a makefile that assigns RESULTS again, and must fail.
+.PHONY: check-make-names check-make-names-selftest
+MAKE_NAMES_WORK := build/make-names
+check-make-names:
+	$(PYTHON_EXE) scripts/check_make_names.py $(filter-out $(MAKE_NAMES_WORK)/%,$(MAKEFILE_LIST))
+
+check-make-names-selftest:
+	mkdir -p $(MAKE_NAMES_WORK)
+	printf 'RESULTS := $$(CURDIR)/build/other\n' > $(MAKE_NAMES_WORK)/late.mk
+	! $(PYTHON_EXE) scripts/check_make_names.py $(MAKEFILE_LIST) $(MAKE_NAMES_WORK)/late.mk \
+		> $(MAKE_NAMES_WORK)/selftest.log 2>&1
+	grep -q '^FAIL name RESULTS assigned again by a later makefile: Makefile:[0-9]* (:=), $(MAKE_NAMES_WORK)/late.mk:1 (:=)$$' \
+		$(MAKE_NAMES_WORK)/selftest.log
+	@echo "make names self-test: the later makefile that assigns RESULTS again was reported"
 
 .PHONY: eco-ci
 eco-ci: eco-bench eco-wrap-test eco-wrap-test-selftest

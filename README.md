@@ -364,6 +364,7 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make eco1`, `make eco-final` | the ECO of Release 2.2 on Release 2.1's routed database, then fill, extraction, the final report and GDS |
 | `make eco-own-final`, `make eco-power-share` | the project's own checks of the ECO's database, and the power of the cells it added |
 | `make eco-wrap-test` | the recovery cycle counter across its wrap at 2^32, on the changed RTL of the register unit |
+| `make check-make-names` | fails where a makefile assigns again a name that an earlier makefile assigned (`scripts/check_make_names.py`) |
 
 `make ci` checks the committed test cases against the reference model, runs
 `signoff run signoff/pheasant_bru.toml --only lock,design,bench,mutants,coverage`,
@@ -374,7 +375,12 @@ references the 64x256 macro, the scan shift and four-state reset simulations,
 each of those checks on a bad input, and runs `signoff run --early` on the
 placed database. For Release 2.2 it applies the patches to a copy, runs
 `signoff run signoff/pheasant_bru_eco1.toml --only lock,design,bench` on it,
-and runs the wrap test and its self-test. `.ci/run` installs what is
+and runs the wrap test and its self-test. It also checks that no makefile
+assigns again a name that an earlier one assigned (`make check-make-names`,
+with a self-test that adds such a makefile), since make reads them as one:
+the ECO stage's `ECO_ENV` once replaced the environment of Release 2.1's
+ECO rounds, and `make signoff` in an empty build folder stopped there.
+`.ci/run` installs what is
 missing and runs it with an empty HOME.
 
 Build results go to `build/`, which is not committed.
