@@ -46,7 +46,8 @@ proc legalise_edits {cells_before} {
 # access point inside their worker's window (DRT-1231), since the pin's
 # access points no longer lay where its old wire ended. Clock nets keep
 # their wires unless their pins changed, so that the tree's arrivals stay as
-# extracted. Returns the counts for the stage's log line.
+# extracted. Returns the counts for the stage's log line, in which the nets
+# to route are all nets without wires, those cleared here among them.
 proc clear_edited_nets {pins_before cells_before neighbour_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,6 +116,22 @@ proc clear_edited_nets {pins_before cells_before neighbour_um} {
       incr ripped
     }
   }
+
+  # nets that an edit left without wires
+  # repair_timing's pin swap reconnects two nets and leaves both without
+  # wires, and a new cell's nets have none yet. Each such net of two pins or
+  # more is routed too, or a round that cleared no wire would route nothing
+  # and leave it open.
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets without wires after the edits and the clearing, $ripped of them cleared here"
   return [dict create changed_cells [llength $changed_cells] neighbours [dict size $neighbours] \
-    changed_nets $changed_nets ripped $ripped nets [llength [$block getNets]]]
+    changed_nets $changed_nets ripped $unrouted nets [llength [$block getNets]]]
 }
