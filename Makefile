@@ -155,13 +155,20 @@ electrical: gates
 	@grep -h '^electrical: \|^route step' $(LOGS)/5_2_electrical_edit.log $(LOGS)/5_2_electrical_route_*.log 2>/dev/null || true
 
 # A third ECO round repairs the timing that the slew edits moved: a buffer
-# beside a slow driver speeds up its paths, and hold can fall short.
+# beside a slow driver speeds up its paths, and hold can fall short. A fourth
+# round extracts the third's route and repairs what that route missed; where
+# nothing is left to repair, it routes nothing and its database is the
+# third's. Its result is the routed database that the final stage and
+# Release 2.2's ECO read.
+ROUTED_RELEASE := $(RESULTS)/5_2_eco4.odb
 eco3: electrical
 	$(call stage,eco3,electrical,$(ECO_SCRIPTS),\
 		env $(ECO_ENV) flow/scripts/eco_round.sh 3 5_2_electrical.odb && \
-		cp $(RESULTS)/5_2_eco3.odb $(RESULTS)/5_2_route.odb,\
-		$(RESULTS)/5_2_eco3.odb)
-	@grep -h '^eco: \|^route step' $(LOGS)/5_2_eco3_repair.log $(LOGS)/5_2_eco3_route_*.log 2>/dev/null || true
+		env $(ECO_ENV) flow/scripts/eco_round.sh 4 5_2_eco3.odb && \
+		cp $(ROUTED_RELEASE) $(RESULTS)/5_2_route.odb,\
+		$(ROUTED_RELEASE))
+	@grep -h '^eco: \|^route step' $(LOGS)/5_2_eco3_repair.log $(LOGS)/5_2_eco3_route_*.log \
+		$(LOGS)/5_2_eco4_repair.log $(LOGS)/5_2_eco4_route_*.log 2>/dev/null || true
 
 # filler cells, extraction, the final report and the GDS
 final: eco3

@@ -586,6 +586,24 @@ margins, repairs what the edits moved, so it stays with the stage. Both
 clear the nets to route again with the same procedure
 (``clear_edited_nets`` in ``flow/scripts/eco_edits.tcl``).
 
+A fourth round follows the third in the same stage. It extracts the third
+round's route and repairs what that route missed; where nothing is left,
+it routes nothing and its database is the third's. Its result is the
+routed database that the final stage and Release 2.2's ECO read.
+
+Two rules hold in every ECO round, after the empty-folder build of commit
+270cc6a broke both (runs/release-2.2.rst, section Empty-folder build):
+
+* Setup repair makes no pin swaps. The extracted parasitics of two swapped
+  nets still end at their old pins, so the gain is estimated on wires that
+  the new route does not keep: a swap in the third round read +12.1 ps,
+  and once both nets were routed the path from ``write_tag[1]`` to queue
+  2's clear gate enable missed by 9.8 ps again.
+* Every net of two pins or more without wires is routed, not only the nets
+  whose wires the round cleared. The swap left both of its nets without
+  wires, and the round, which had cleared none, routed nothing and left two
+  open nets.
+
 Release 2.0 tree
 ~~~~~~~~~~~~~~~~
 

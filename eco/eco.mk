@@ -64,7 +64,7 @@ ECO_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 eco1: final eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	$(call eco_stage,eco1,synth,$(ECO_STAGE_SCRIPTS) $(ECO_SCRIPTS) $(STAMPS)/final,\
-		cp $(RESULTS)/5_2_eco3.odb $(ECO_RESULTS)/5_2_released.odb && \
+		cp $(ROUTED_RELEASE) $(ECO_RESULTS)/5_2_released.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
 		cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/released_scan_chains.txt && \
 		$(PYTHON_EXE) eco/scripts/cone.py --before $(PRODUCTS)/synth.v --after $(ECO_PRODUCTS)/synth.v \

@@ -384,7 +384,7 @@ puts "eco: timing after the change, before repair"
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "eco: timing after repair"
 report_worst_slack -max

@@ -68,8 +68,12 @@ for {set index 0} {$index < 16} {incr index} {
 global_connect
 
 # repair on the extracted wires, with margins for the new wires' spread
+# No pin swaps: the extracted parasitics of the two swapped nets still end
+# at their old pins, so the gain is estimated on wires that the new route
+# does not keep. In the empty-folder build's third round, a swap read +12.1 ps
+# and, once both nets were routed, the path missed by 9.8 ps again.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 for {set pass 1} {$pass <= 3} {incr pass} {
   if {[hold_buffers_at_loads $hold_margin 100 hold_load] == 0} {
