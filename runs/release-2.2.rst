@@ -9,8 +9,9 @@ stage's scripts are those of commit 4bb88d9. That run still listed every file
 in ``eco/scripts/`` as an input of the stage, so adding the power share
 report ran the stage again. Its inputs are now only the scripts that it runs,
 and the stage, run once more with that list, gave the same final netlist,
-DEF (apart from its date) and chain file. An empty-folder ``make signoff``
-of Release 2.2 was not run (see Not run).
+DEF (apart from its date) and chain file. The empty-folder ``make
+signoff`` of Release 2.2 stopped twice in Release 2.1's stages, each on a
+fault of the flow, and was not completed (section Empty-folder build).
 
 The change
 ----------
@@ -164,10 +165,104 @@ What failed on the way
   changes, before the exceptions were listed, and ``record`` before the first
   ``--record``.
 
+Empty-folder build
+------------------
+
+``make signoff`` at eight threads, in an empty build folder linked from a
+clean clone, in two parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - run
+     - commit
+     - result
+   * - ``make signoff`` in the empty folder
+     - fca234e
+     - stopped after 50 minutes, in Release 2.1's first ECO round:
+       ``[ERROR ORD-0007] .../build/eco/flow/results/.../5_2_route_drt.odb
+       does not exist``. The ECO stage's ``ECO_ENV`` in ``eco/eco.mk`` had
+       replaced the environment of Release 2.1's ECO rounds, which name the
+       same variable, so the round looked in the ECO's work folder. In the
+       earlier ECO run every Release 2.1 stage was up to date, so no round
+       ran. Fixed in 270cc6a (``ECO1_ENV``); ``make ci`` now fails on such a
+       name (750ff4d).
+   * - ``make signoff`` in the same folder, the stages up to the route
+       up to date
+     - 270cc6a
+     - the ECO rounds, clock gate, slew and third round stages ran, then
+       Release 2.1's signoff run: ``SIGNOFF FAIL pheasant_bru (not signed
+       off): 24 passed; failed: routing, lvs, parasitics``, two nets open
+       (below). The run was stopped in the ECO stage, since its base had
+       failed.
+
+The two open nets::
+
+    FAIL  routing      4 of 5 items passed, 418 s
+            fail opens: 2 of 51498 signal nets open: net11772 (place11773/Y on M1 at 83.115 83.736 um does not reach place11767/A), electrical_net_1318064 (_41593_/A1 on M1 at 26.757 110.281 um does not reach _41611_/C)
+
+The third ECO round's setup repair swapped the pins of one gate on the path
+from ``u_checkpoint.write_tag[1]`` to queue 2's clear gate enable (-9.21 ps
+before, +12.12 ps estimated after). The swap left both nets without wires.
+The round had cleared no wire, so its log read ``0 nets to route again``,
+and the round routed nothing. Fixed in e1c9a48: each round counts every net
+of two pins or more that has no wire as a net to route.
+
+That fix alone did not close the block. With it, the third round was run by
+hand on the same slew stage result (a copy of the folder), then the final
+stage and ``signoff run signoff/pheasant_bru.toml``:
+
+::
+
+    eco: 2 nets without wires after the edits and the clearing, 0 of them cleared here
+    route steps: 9 run, 0 violations
+    FAIL  slack        35 of 36 items passed, 189 s
+            fail setup/func/SS: -0.009753 ns (at least 0), u_checkpoint.write_tag[1]$_DFF_P_/QN to u_queue_ports.g_queue[2].u_clear_gate.u_icg/ENA; 5 of 24527 endpoints miss, by 0.03925 ns in all
+    SIGNOFF FAIL pheasant_bru (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Once routed, the swapped nets gave the path back its miss. The extracted
+parasitics of two swapped nets still end at their old pins, so repair
+estimated the swap on wires that the new route does not keep. A fourth
+round by hand on that result, still with pin swaps, made the same choice
+(``Swapped pins on 1 instances``, +12.13 ps estimated) and was stopped
+before its route. Run again with ``repair_timing -skip_pin_swap``, it cloned one gate
+(+12.13 ps estimated), routed 35 nets in one attempt and 9 passes with no
+violation, and the final stage's report had no setup or hold miss at either
+corner. Its signoff run, started on commit e1c9a48 in that copy, without
+``--record``::
+
+    PASS  slack        36 of 36 items passed, 145 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pheasant_bru: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +5.6 ps at SS, hold +6.0 ps at FF, 50,752 cells, 72.95 mW and
+1.33% of drop, within the record of Release 2.1's row. This database was
+made by hand from the fixed scripts, not by ``make``, so it signs off no
+release.
+
+The ECO rounds now make no pin swaps, and the stage of the third round
+runs a fourth, which routes nothing where nothing is left to repair (plan,
+section Slew stage and third ECO round). The ECO's own repairs make no pin
+swaps either.
+
+The detailed router does not repeat exactly. The stages up to the global
+route had the keys of Release 2.1's build of 78d557d, and the placement,
+the clock tree (as DEF) and the route guides were the same, but the first
+pass of the route stage ended with 22,125 violations against 22,173, and
+the track assignment with 42,329 vertical wires against 42,377. From there
+the layouts differ: the two DRT-1231 stops of the second round fell on
+other scan-enable pins (``u_dep_matrix.g_column[73].column[5]``,
+``u_dep_matrix.g_column[54].column[44]``), and the third round met the path
+above, which Release 2.1's build had not. An empty-folder build therefore
+gives a layout of Release 2.1's design, not the released layout bit for
+bit.
+
 Not run
 -------
 
-* ``make signoff`` of Release 2.2 in an empty build folder on a clean
-  clone. It would rebuild Release 2.1 (about 3 hours 50 minutes) before the
-  ECO, and did not fit in the time left.
+* ``make signoff`` of Release 2.2 in an empty build folder on a clean clone
+  of the commit with these fixes. The ECO rounds' scripts changed, so every
+  stage from the first ECO round runs again (about 4 hours 30 minutes at
+  eight threads), and it did not fit in the time left.
 * ``signoff run --release`` on the ECO configuration from such a build.

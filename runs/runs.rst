@@ -590,6 +590,47 @@ Runs
      - 0
      - 0 router violations; signoff's drc passed
      - 51,017 cells (230 added, 0 moved), 10.4% SLVT
+   * - Release 2.2: ``make signoff`` in an empty build folder on a clean
+       clone (Recovery cycle counter as an ECO, section Empty-folder build)
+     - fca234e
+     - Release 2.1's first ECO round, stopped (ORD-0007: the ECO's
+       ``ECO_ENV`` replaced the rounds' environment)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 router violations in the route stage
+     - not read
+   * - the same folder continued, stages to the route up to date (same
+       section)
+     - 270cc6a
+     - Release 2.1's signoff, SIGNOFF FAIL (routing, lvs, parasitics: two
+       nets open after the third round's pin swap); stopped in the ECO
+     - +10.3 (open nets not timed)
+     - 0
+     - met (+6.0 ps at FF)
+     - 0
+     - 2 open nets
+     - 50,751 cells
+   * - third round by hand on that slew stage result, nets without wires
+       routed (same section)
+     - e1c9a48
+     - Release 2.1's signoff, SIGNOFF FAIL (slack)
+     - -9.8
+     - -39.3
+     - met (+6.1 ps at FF)
+     - 0
+     - 0 router violations
+     - 50,751 cells
+   * - fourth round by hand on that result, no pin swaps (same section)
+     - e1c9a48 and the fourth round's scripts
+     - signoff, SIGNOFF PASS (28 passed, the record among them); made by hand, not a release
+     - +5.6
+     - 0
+     - met (+6.0 ps at FF)
+     - 0
+     - 0 router violations
+     - 50,752 cells
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -17,8 +17,9 @@ Release 2.2 adds one register, `RECOVERY_CYCLES` at register port address
 9, as a functional ECO on Release 2.1's routed database. Its sign-off
 configuration gives SIGNOFF PASS (29 checks) on the ECO's database, built on
 the database of Release 2.1's empty-folder build, with 230 cells added and
-none moved. Release 2.2 is not yet signed off from an empty build folder,
-since that run was not made (section Release 2.2).
+none moved. Release 2.2 is not yet signed off from an empty build folder:
+that run found three faults in the flow's ECO rounds, now fixed, and was
+not completed (section Release 2.2).
 
 Release 2.1 is signed off. `make signoff` in an empty build folder on a
 clean clone of commit 78d557d gives **SIGNOFF PASS** (27 checks passed), and
@@ -95,7 +96,8 @@ Closed:
   slew that grows along a long wire, so a slew stage (`make electrical`)
   buffers, resizes or splits by rule each net over 290 ps and each register
   clock leaf over 62 ps at SS, and a third ECO round (`make eco3`) repairs
-  the hold that the faster drivers cost (runs/route-steps.rst).
+  the hold that the faster drivers cost (runs/route-steps.rst). A fourth
+  round in the same stage repairs what the third's route missed.
 - setup, hold, slew and clock slew at every corner in both modes
 - sign-off: `make signoff` in an empty build folder on a clean clone of
   commit 78d557d gives SIGNOFF PASS, and the project's own checks and the
@@ -118,7 +120,14 @@ Open:
 - Release 2.2 has not been built and signed off from an empty build folder
   (`make signoff` on a clean clone, then `--record` and `--release` on the
   ECO configuration). Its figures come from the ECO run on Release 2.1's
-  empty-folder build.
+  empty-folder build of 78d557d. The first empty-folder run stopped on
+  three faults of the flow, each fixed since, and the run of the fixed
+  commit was not made (section Release 2.2).
+- the detailed router does not repeat exactly: with the same placement,
+  clock tree and route guides, the route stage's first pass ended with
+  22,125 violations in one build and 22,173 in another. An empty-folder
+  build gives a layout of Release 2.1's design, not the released layout
+  bit for bit.
 
 Release 2.1's missed targets (section Release 2.1):
 - hold buffers: 2,500 against the target of at most 2,266, half of
@@ -209,16 +218,37 @@ eco-final` in the build folder of Release 2.1's empty-folder build of commit
 | `signoff run signoff/pheasant_bru.toml --release` on ac231ec, on Release 2.1's database | SIGNOFF PASS, 29 checks passed, after its configuration was split to share its body with the ECO's |
 | `make eco-own-final`, `make eco-power-share`, `make views` on the ECO database | passed |
 
-Release 2.1 is still built as before: `make signoff` builds its database
-first, signs it off with `signoff/pheasant_bru.toml` and runs its own
-checks, then builds and signs off the ECO, runs the ECO's own checks and
-writes the views of Release 2.2. `make final` alone stops at Release 2.1's
-database.
+`make signoff` builds Release 2.1's database first, signs it off with
+`signoff/pheasant_bru.toml` and runs its own checks, then builds and signs
+off the ECO, runs the ECO's own checks and writes the views of Release 2.2.
+`make final` alone stops at Release 2.1's database.
+
+The empty-folder run of `make signoff` on a clean clone found three faults
+in the flow, none of which the ECO run above could meet, since every
+Release 2.1 stage was up to date there (runs/release-2.2.rst, section
+Empty-folder build):
+
+| fault | what it did | fix |
+|---|---|---|
+| the ECO stage's `ECO_ENV` in `eco/eco.mk` had the name of the variable that Release 2.1's ECO rounds use | the first ECO round ran in the ECO's work folder and stopped (ORD-0007), 50 minutes in | 270cc6a renames it `ECO1_ENV`; `make ci` fails on a name that a later makefile assigns again (750ff4d) |
+| an ECO round that cleared no wire routed nothing | the third round's pin swap left two nets without wires, and Release 2.1's signoff run failed routing, LVS and parasitics on them | e1c9a48: each round routes every net of two pins or more that has no wire |
+| setup repair on extracted wires swapped pins | the swap read +12.1 ps, and once its nets were routed the path missed by 9.8 ps again (SIGNOFF FAIL on slack) | the rounds and the ECO's repairs make no pin swaps, and a fourth round repairs what the third's route missed |
+
+With the last two fixes, a fourth round run by hand on the same
+database, then the final stage, gave SIGNOFF PASS (28 checks, the record among them; setup +5.6 ps, hold
++6.0 ps, 50,752 cells). That database was made by hand, not by `make`, so
+it signs off no release. These fixes
+change Release 2.1's ECO rounds, so `make` no longer runs the scripts that
+built the released layout of 78d557d. That layout stays the database of
+78d557d's empty-folder build. A new build of 78d557d need not give it, since
+the router does not repeat exactly: this run, with the same Release 2.1
+scripts, gave a different layout, which failed.
 
 Not done: `make signoff` of Release 2.2 in an empty build folder on a clean
-clone, and `signoff run --release` on the ECO configuration from it. The run
-would take about 4 hours 50 minutes. The record of the ECO's runs, and of
-what failed on the way, is runs/release-2.2.rst.
+clone of the commit with these fixes, and `signoff run --release` on the ECO
+configuration from it. Every stage from the first ECO round runs again,
+about 4 hours 30 minutes at eight threads. The record of the ECO's runs, and
+of what failed on the way, is runs/release-2.2.rst.
 
 ## Release 2.1
 
@@ -353,7 +383,7 @@ its built-in slang front end, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make eco` | two ECO rounds on the routed database (`flow/scripts/eco_round.sh`): extraction, repair of setup, hold and slew on the extracted wires (buffers on the scan inputs in the first round), then a new route of the changed nets and of the nets around the changed cells, around the other nets' wires |
 | `make gates` | clock gates whose enable has less than 10 ps of setup slack on the ECO's extracted wires are swapped in place to their SLVT flavour |
 | `make electrical` | each net over 290 ps of extracted slew gets a buffer beside a slow driver, a stronger buffer in place, or a buffer at its far loads, and each register clock leaf over 62 ps at SS is split by a copy of its buffer; the changed nets and their neighbours are routed again (`flow/scripts/eco_electrical.sh`) |
-| `make eco3` | a third ECO round on the slew stage's result, for the timing that its edits moved; its result is what `make final` reads |
+| `make eco3` | a third ECO round on the slew stage's result, for the timing that its edits moved, and a fourth on the third's route, which routes nothing where nothing is left; its result is what `make final` and the ECO of Release 2.2 read |
 | `make signoff` | the flow to GDS, the full `signoff run` with its figures recorded in `runs/signoff.csv`, the project's own checks of the routed design and the views |
 | `make views` | the hand-off views of Release 2.2, from the ECO's final database (GDS, LEF abstract of the L, Liberty per corner, netlists, SPEF, SDC of each mode and corner, rename pin order with its generator), the abstract and 64x256 checks on them, and those checks on bad copies |
 | `make report-clocks`, `make report-cells` | the clock report (arrivals at the register clock pins and each bank's lead over the registers that write it, at SS and FF) and the cell growth report (cells by kind, clock cells by threshold voltage, hold buffers by cause) of a database (`CLOCK_ODB`, `CELLS_ODB`) |
