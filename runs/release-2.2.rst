@@ -241,6 +241,24 @@ with setup +5.6 ps at SS, hold +6.0 ps at FF, 50,752 cells, 72.95 mW and
 made by hand from the fixed scripts, not by ``make``, so it signs off no
 release.
 
+On that database, in the same copy on commit 344eaad, ``make -o final
+eco-final`` (``-o``, since the final stage had been run by hand) then ran
+Release 2.2's ECO with the fixed scripts, and ``signoff run
+signoff/pheasant_bru_eco1.toml`` without ``--record``::
+
+    eco: 998 nets without wires after the edits and the clearing, 768 of them cleared here
+    route steps: 3 run, 0 violations
+    eco: 0 cells added, 0 cells new, resized or moved, 0 cells with them and around them, 0 nets changed, 0 nets to route again of 51732
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pheasant_bru-eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with 230 cells added, none removed, resized or moved, 811 nets rerouted,
+setup +5.7 ps at SS, hold +6.0 ps at FF, 50,982 cells and 72.96 mW. The
+ECO stage and the signoff run took 41 minutes. The ECO thus moves to
+another layout of Release 2.1 unchanged in its counts. This, too, was not
+a ``make`` run from an empty folder, and signs off no release.
+
 The ECO rounds now make no pin swaps, and the stage of the third round
 runs a fourth, which routes nothing where nothing is left to repair (plan,
 section Slew stage and third ECO round). The ECO's own repairs make no pin

@@ -631,6 +631,17 @@ Runs
      - 0
      - 0 router violations
      - 50,752 cells
+   * - Release 2.2's ECO on that database, ``make -o final eco-final``
+       (same section)
+     - 344eaad
+     - signoff of ``pheasant_bru_eco1``, SIGNOFF PASS (29 passed); not a
+       release
+     - +5.7
+     - 0
+     - met (+6.0 ps at FF)
+     - 0
+     - 0 router violations
+     - 50,982 cells (230 added, 0 moved, 811 nets rerouted)
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

@@ -236,8 +236,11 @@ Empty-folder build):
 
 With the last two fixes, a fourth round run by hand on the same
 database, then the final stage, gave SIGNOFF PASS (28 checks, the record among them; setup +5.6 ps, hold
-+6.0 ps, 50,752 cells). That database was made by hand, not by `make`, so
-it signs off no release. These fixes
++6.0 ps, 50,752 cells), and the ECO of Release 2.2 on it, by `make -o
+final eco-final`, SIGNOFF PASS on the ECO configuration (29 checks; 230
+cells added, none moved, 811 nets rerouted; setup +5.7 ps, hold +6.0 ps).
+Those databases were made partly by hand, not by `make` from an empty
+folder, so they sign off no release. These fixes
 change Release 2.1's ECO rounds, so `make` no longer runs the scripts that
 built the released layout of 78d557d. That layout stays the database of
 78d557d's empty-folder build. A new build of 78d557d need not give it, since
