@@ -280,7 +280,6 @@ Not run
 -------
 
 * ``make signoff`` of Release 2.2 in an empty build folder on a clean clone
-  of the commit with these fixes. The ECO rounds' scripts changed, so every
-  stage from the first ECO round runs again (about 4 hours 30 minutes at
-  eight threads), and it did not fit in the time left.
+  of the commit with these fixes. It takes about 4 hours 50 minutes at
+  eight threads, and did not fit in the time left.
 * ``signoff run --release`` on the ECO configuration from such a build.

@@ -249,8 +249,8 @@ scripts, gave a different layout, which failed.
 
 Not done: `make signoff` of Release 2.2 in an empty build folder on a clean
 clone of the commit with these fixes, and `signoff run --release` on the ECO
-configuration from it. Every stage from the first ECO round runs again,
-about 4 hours 30 minutes at eight threads. The record of the ECO's runs, and
+configuration from it. The run takes about 4 hours 50 minutes at eight
+threads, and did not fit after the faults were fixed. The record of the ECO's runs, and
 of what failed on the way, is runs/release-2.2.rst.
 
 ## Release 2.1
