@@ -377,7 +377,7 @@ while its reset is asserted. The sequence of each domain is:
      - core domain
      - register port domain
    * - pin low
-     - ``core_rst_n`` for at least one ``core_clk`` cycle
+     - ``core_rst_n`` for at least three ``core_clk`` cycles
      - ``reg_rst_n`` for at least two ``reg_clk`` cycles
    * - synchronizer
      - ``u_core_rst_sync`` in ``core_clk``
@@ -399,7 +399,9 @@ while its reset is asserted. The sequence of each domain is:
        second
      - in the first ``reg_clk`` cycle after the reset
 
-The domains can be reset alone and in any order. A core reset leaves the
+At power-up, ``core_rst_n`` rises no earlier than three ``reg_clk`` cycles
+after ``reg_rst_n`` falls. After that, the domains can be reset alone and in
+any order. A core reset leaves the
 checkpoint banks and the register port untouched, and a register port reset
 leaves the core registers and counters untouched. What an access does when it
 meets a reset is given in "Pheasant-BRU interface", section Resets.

@@ -324,6 +324,16 @@ free-list pointer of its snapshot, and the target of its mispredict report.
 than the valid hold their last values while ``rn_restore_valid`` is low.
 They are undefined after a core reset until the first restore.
 
+The kill relies on three rules of the core:
+
+* At a restore presented in cycle *n*, rename drops every instruction that it
+  renamed after the recovering branch and that is not written to its queue by
+  the end of cycle *n*.
+* From then on rename gives new instructions no bit of the recovering tag or
+  of any tag taken after it.
+* A queue applies a kill mask presented in a cycle to every entry that it
+  holds at the end of that cycle, including entries written in that cycle.
+
 A recovery is in progress from cycle *s* + 1 to cycle *s* + 8. This covers
 the restore, three cycles in which branch units may still report a killed tag
 after the kill reaches them, and two cycles from the pins to the compare. A
@@ -396,7 +406,7 @@ are cleared by a core reset and by the counter clear.
      - ``TAG_LIMIT``
      - RW
      - ``NUM_TAGS``
-     - bits 6:0; only tags below this number are offered
+     - bits 6:0 at every ``NUM_TAGS``; only tags below this number are offered
    * - 1
      - ``LIVE_COUNT``
      - RO
@@ -444,6 +454,10 @@ are cleared by a core reset and by the counter clear.
      - 0
      - ``core_clk`` cycles in which a recovery is in progress
 
+Each counter adds its events at the end of the cycle in which they happen.
+That is cycle 1 of the report for ``REPORTS_NOT_LIVE``, the selection cycle
+for ``RECOVERIES``, ``REPLACED`` and ``MISPREDICTS_DROPPED``, *s* + 1 for
+``WRITES_DROPPED``, and the cycle of the request for ``REQUESTS_REFUSED``.
 The counter clear acts at the end of its access cycle: an event in that
 cycle is lost, so the counter reads zero afterwards, and counting resumes in
 the next cycle. A new tag limit applies to the offer chosen in the cycle after the
@@ -477,13 +491,17 @@ Resets
 ------
 
 Both resets are asynchronous at the pins, active low, and pass a two-flop
-synchronizer in their own domain. ``core_rst_n`` is held low for at least one
-``core_clk`` cycle and ``reg_rst_n`` for at least two ``reg_clk`` cycles. A domain is in reset from the second rising
-edge of its clock after its reset pin falls until the second rising edge after
-it rises. Every flip-flop is reset synchronously, so inputs are ignored from
-the first cycle in reset and the outputs take their reset values one edge
-later. In the first cycle after a domain leaves reset its ports accept
-transfers.
+synchronizer in their own domain. ``core_rst_n`` is held low for at least
+three ``core_clk`` cycles and ``reg_rst_n`` for at least two ``reg_clk``
+cycles. A domain is in reset from the second rising edge of its clock after
+its reset pin falls until the second rising edge after it rises. Every
+flip-flop is reset synchronously, so inputs are ignored from the first cycle
+in reset and the outputs take their reset values one edge later. In the first
+cycle after a domain leaves reset its ports accept transfers.
+
+At power-up, ``core_rst_n`` rises no earlier than three ``reg_clk`` cycles
+after ``reg_rst_n`` falls. After that, the domains can be reset alone and in
+any order.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -498,11 +516,11 @@ banks keep their contents and the free-list pointers are undefined. Neither is
 read before it is written again.
 
 The core side of the register port handshake is reset by the register port
-reset, not by ``core_rst_n``. A request raised while the core is in reset waits, and its
-access takes place in the first cycle after the reset ends. A request already
-acknowledged completes with the data captured before the reset. A write that
-has not yet taken place when the core enters reset takes place after it, and
-so overrides the reset value.
+reset, not by ``core_rst_n``. A request raised while the core is in reset
+waits, and its access takes place in the first cycle after the reset ends. A
+request whose access took place before the reset completes with the data
+captured in its access cycle. A write that has not yet taken place when the
+core enters reset takes place after it, and so overrides the reset value.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
