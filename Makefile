@@ -286,6 +286,6 @@ check-make-names-selftest:
 	@echo "make names self-test: the later makefile that assigns RESULTS again was reported"
 
 .PHONY: eco-ci
-eco-ci: eco-bench eco-wrap-test eco-wrap-test-selftest
+eco-ci: eco-bench eco-wrap-test eco-wrap-test-selftest eco-reset-x
 include flow/views.mk
 include eco/eco.mk

@@ -87,7 +87,9 @@ their ``+test`` argument.
        and leave reset unknown. A queue can see a kill with a random mask in
        the first cycle after reset.
      - Each clock gate's enable also takes its domain's synchronized reset.
-     - testbench runs ``core_reset`` and ``registers``; the four-state reset simulation is not written yet
+     - the four-state reset simulation of the RTL and the routed netlists
+       (``make check-reset-x``), and testbench runs ``core_reset`` and
+       ``registers``
    * - R9
      - minor
      - The first die estimate of 130 x 130 um cannot hold 8,000 scan

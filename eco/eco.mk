@@ -107,6 +107,11 @@ eco-wrap-test-selftest: eco-source
 	! grep -q '^WRAP PASS' build/eco/wrap/short.log
 	@echo "wrap test self-test: the counter without its top bit was reported"
 
+# four-state reset simulation of the changed RTL
+.PHONY: eco-reset-x
+eco-reset-x: eco-source
+	$(PYTHON_EXE) scripts/reset_xcheck.py --root $(ECO_SRC) --work build/eco/reset_xcheck
+
 # hand-off views of Release 2.2, from the ECO's final database
 .PHONY: views
 views: eco-final

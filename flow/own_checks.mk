@@ -43,20 +43,40 @@ check-scan-shift-selftest:
 check-reset-x:
 	$(PYTHON_EXE) scripts/reset_xcheck.py --work $(OWN_DIR)/reset_xcheck $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
 
-# The reset term leaves the enable of the kill mask gates in a copy of the RTL,
-# so the masks get no edge in reset.
+# Three bad inputs must each fail. The first two RTL copies lose the reset
+# term of a clock gate's enable, so the register behind it gets no edge in
+# reset: the kill mask gates, and the rename clear gate with its valid. The
+# third is a testbench copy that no longer looks at rn_clear_mask.
+RESET_SELFTEST := $(OWN_DIR)/reset_selftest
 check-reset-x-selftest:
-	rm -rf $(OWN_DIR)/reset_selftest
-	mkdir -p $(OWN_DIR)/reset_selftest
-	cp -r design.json rtl $(OWN_DIR)/reset_selftest/
+	rm -rf $(RESET_SELFTEST)
+	mkdir -p $(RESET_SELFTEST)/kill $(RESET_SELFTEST)/rename_clear $(RESET_SELFTEST)/bench
+	cp -r design.json rtl $(RESET_SELFTEST)/kill/
 	sed -i 's/(kill_next | kill_valid_copy | rst)/(kill_next | kill_valid_copy)/' \
-		$(OWN_DIR)/reset_selftest/rtl/bru_queue_ports.sv
-	! cmp -s rtl/bru_queue_ports.sv $(OWN_DIR)/reset_selftest/rtl/bru_queue_ports.sv
-	! $(PYTHON_EXE) scripts/reset_xcheck.py --root $(OWN_DIR)/reset_selftest --work $(OWN_DIR)/reset_selftest/work \
-		> $(OWN_DIR)/reset_selftest/result.log
-	grep -q '^reset x-check: kc_kill_mask unknown after core_clk edge 3$$' $(OWN_DIR)/reset_selftest/result.log
-	grep -q '^reset x-check: FAIL, 1 outputs unknown' $(OWN_DIR)/reset_selftest/result.log
-	@echo "reset x-check self-test: the kill masks without reset were reported"
+		$(RESET_SELFTEST)/kill/rtl/bru_queue_ports.sv
+	! cmp -s rtl/bru_queue_ports.sv $(RESET_SELFTEST)/kill/rtl/bru_queue_ports.sv
+	! $(PYTHON_EXE) scripts/reset_xcheck.py --root $(RESET_SELFTEST)/kill --work $(RESET_SELFTEST)/kill/work \
+		> $(RESET_SELFTEST)/kill/result.log
+	grep -q '^reset x-check: kc_kill_mask unknown after core_clk edge 3$$' $(RESET_SELFTEST)/kill/result.log
+	grep -q '^reset x-check: FAIL, 1 outputs unknown' $(RESET_SELFTEST)/kill/result.log
+
+	cp -r design.json rtl $(RESET_SELFTEST)/rename_clear/
+	sed -i -e 's/(rename_clear_next | rename_clear_valid | rst)/(rename_clear_next | rename_clear_valid)/' \
+		-e 's/rename_clear_next = |clear_vector & ~rst;/rename_clear_next = |clear_vector;/' \
+		$(RESET_SELFTEST)/rename_clear/rtl/bru_allocator.sv
+	test $$(diff rtl/bru_allocator.sv $(RESET_SELFTEST)/rename_clear/rtl/bru_allocator.sv | grep -c '^>') -eq 2
+	! $(PYTHON_EXE) scripts/reset_xcheck.py --root $(RESET_SELFTEST)/rename_clear \
+		--work $(RESET_SELFTEST)/rename_clear/work > $(RESET_SELFTEST)/rename_clear/result.log
+	grep -q '^reset x-check: rn_clear_mask unknown after core_clk edge 3$$' $(RESET_SELFTEST)/rename_clear/result.log
+	grep -q '^reset x-check: FAIL, [1-9][0-9]* outputs unknown' $(RESET_SELFTEST)/rename_clear/result.log
+
+	sed '/check(8, "rn_clear_mask"/d' tests/cases/reset_xcheck/reset_xcheck_tb.sv > $(RESET_SELFTEST)/bench/reset_xcheck_tb.sv
+	! cmp -s tests/cases/reset_xcheck/reset_xcheck_tb.sv $(RESET_SELFTEST)/bench/reset_xcheck_tb.sv
+	! $(PYTHON_EXE) scripts/reset_xcheck.py --bench $(RESET_SELFTEST)/bench/reset_xcheck_tb.sv \
+		--work $(RESET_SELFTEST)/bench/work > $(RESET_SELFTEST)/bench/result.log
+	grep -q '^reset x-check: FAIL, listed outputs never checked by the testbench: rn_clear_mask$$' \
+		$(RESET_SELFTEST)/bench/result.log
+	@echo "reset x-check self-test: the kill masks and the rename clear without reset, and the unchecked rn_clear_mask, were reported"
 
 # one openroad session a corner
 # $(1) corner, $(2) its Liberty list, $(3) database, $(4) constraints, $(5) log

@@ -73,9 +73,21 @@ def check(args):
     simulation.run(command + sources, work / "compile.log", args.timeout)
     output = simulation.run(["vvp", "-n", str(image)], work / "simulation.log", args.timeout)
 
-    unknown = re.findall(r"^UNKNOWN (\S+) after (\S+) edge (\d+)$", output, re.MULTILINE)
-    summary = re.search(r"^SUMMARY first_edge (\d+) core_cycles (\d+) reg_cycles (\d+) core_release (\d+) "
-                        r"reg_release (\d+) unknown_outputs (\d+)$", output, re.MULTILINE)
+    unknown = []
+    checked = {}
+    summary = None
+    for line in output.splitlines():
+        if match := re.fullmatch(r"UNKNOWN (\S+) after (\S+) edge (\d+)", line):
+            unknown.append(match.groups())
+        elif match := re.fullmatch(r"CHECKED (\S+) (\d+)", line):
+            if match.group(1) in checked:
+                raise CheckError(f"{match.group(1)} reported twice as checked")
+            checked[match.group(1)] = int(match.group(2))
+        elif match := re.fullmatch(r"SUMMARY first_edge (\d+) core_cycles (\d+) reg_cycles (\d+) core_release (\d+) "
+                                   r"reg_release (\d+) unknown_outputs (\d+)", line):
+            summary = match
+        elif not re.fullmatch(r"\S+:\d+: \$finish called at .*", line):
+            raise CheckError(f"unparsed simulation line: {line}")
     if not summary:
         raise CheckError("the simulation ended without its summary line")
     first_edge, core_cycles, reg_cycles, core_release, reg_release, unknown_outputs = \
@@ -84,9 +96,17 @@ def check(args):
     if strange or unknown_outputs != len(unknown):
         raise CheckError(f"unparsed report of unknown outputs {strange or unknown_outputs}")
 
+    # every listed output must have been looked at, not merely left unreported
+    unlisted = sorted(set(checked) - set(OUTPUTS))
+    if unlisted:
+        raise CheckError(f"the testbench checked outputs that are not listed: {', '.join(unlisted)}")
+    unchecked = [name for name in OUTPUTS if checked.get(name, 0) == 0]
+    if unchecked:
+        raise CheckError(f"listed outputs never checked by the testbench: {', '.join(unchecked)}")
+
     for name, clock, edge in unknown:
         print(f"reset x-check: {name} unknown after {clock} edge {edge}")
-    figures = (f"{design}, {len(OUTPUTS)} control outputs checked from rising edge {first_edge} after the reset "
+    figures = (f"{design}, {len(checked)} control outputs checked from rising edge {first_edge} after the reset "
                f"pins fell, in {core_cycles} core_clk cycles (core_rst_n released after edge {core_release}) "
                f"and {reg_cycles} reg_clk cycles (reg_rst_n released after edge {reg_release})")
     if unknown or core_cycles == 0 or reg_cycles == 0:
