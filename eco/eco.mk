@@ -149,11 +149,16 @@ eco-power-share:
 	$(PYTHON_EXE) eco/scripts/power_share.py --instances $(ECO_SIGNOFF)/power/instances.tsv \
 		--cells $(ECO_RESULTS)/eco1_cells.txt | tee $(ECO_OWN)/power_share.log
 
-# A cell that the power table lacks must be refused, not counted as zero.
+# A cell that the power table lacks must be refused, not counted as zero,
+# and so must an empty list of added cells.
 eco-power-share-selftest:
 	mkdir -p $(ECO_OWN)
 	{ cat $(ECO_RESULTS)/eco1_cells.txt; echo eco1_not_placed; } > $(ECO_OWN)/cells_with_missing.txt
 	! $(PYTHON_EXE) eco/scripts/power_share.py --instances $(ECO_SIGNOFF)/power/instances.tsv \
 		--cells $(ECO_OWN)/cells_with_missing.txt > $(ECO_OWN)/power_share_selftest.log 2>&1
 	grep -q '^FAIL 1 added cells have no power row, such as eco1_not_placed' $(ECO_OWN)/power_share_selftest.log
-	@echo "power share self-test: the missing cell was refused"
+	: > $(ECO_OWN)/no_cells.txt
+	! $(PYTHON_EXE) eco/scripts/power_share.py --instances $(ECO_SIGNOFF)/power/instances.tsv \
+		--cells $(ECO_OWN)/no_cells.txt > $(ECO_OWN)/power_share_empty.log 2>&1
+	grep -q '^FAIL $(ECO_OWN)/no_cells.txt lists no cells$$' $(ECO_OWN)/power_share_empty.log
+	@echo "power share self-test: the missing cell and the empty list were refused"

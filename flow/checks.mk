@@ -11,7 +11,8 @@ FLOORPLAN_SETTINGS ?= DIE_WIDTH DIE_HEIGHT NOTCH_X_FRACTION NOTCH_Y_FRACTION COR
 .PHONY: check-floorplan-selftest check-no-64x256-selftest
 
 # A routing layer above M7, a rename pin on the wrong notch edge, a turned
-# bank and twenty matrix columns taken out must all be reported.
+# bank, twenty matrix columns taken out and the placed database read as a
+# routed one must all be reported.
 check-floorplan-selftest:
 	mkdir -p $(CHECK_DIR)
 	$(ORFS_MAKE) --no-print-directory -s $(addprefix print-,$(FLOORPLAN_SETTINGS)) > $(CHECK_DIR)/floorplan_settings.txt
@@ -36,10 +37,17 @@ check-floorplan-selftest:
 	  --settings $(CHECK_DIR)/floorplan_settings.txt --pin-order flow/rename_pin_order.csv > $(CHECK_DIR)/floorplan_dropped.log 2>&1
 	grep -q '^FAIL utilization: .*, placed, band ' $(CHECK_DIR)/floorplan_dropped.log
 	rm -f $(CHECK_DIR)/dropped_columns.odb
-	@echo "floorplan check self-test: the wrong layer, pin order, turned bank and dropped matrix columns were reported"
+	! openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) --routed \
+	  --settings $(CHECK_DIR)/floorplan_settings.txt --pin-order flow/rename_pin_order.csv > $(CHECK_DIR)/floorplan_unrouted.log 2>&1
+	grep -q '^FAIL routed nets: 0 signal nets with wires in the routed design' $(CHECK_DIR)/floorplan_unrouted.log
+	@echo "floorplan check self-test: the wrong layer, pin order, turned bank, dropped matrix columns and missing wires were reported"
 
+# An empty netlist must be refused, not passed as clean.
 check-no-64x256-selftest:
 	mkdir -p $(CHECK_DIR)
-	! python3 scripts/check_no_64x256.py tests/cases/no_64x256/netlist.v > $(CHECK_DIR)/no_64x256_selftest.log 2>&1
+	: > $(CHECK_DIR)/empty.v
+	! python3 scripts/check_no_64x256.py tests/cases/no_64x256/netlist.v $(CHECK_DIR)/empty.v \
+		> $(CHECK_DIR)/no_64x256_selftest.log 2>&1
 	grep -q '^FAIL tests/cases/no_64x256/netlist.v: line 2' $(CHECK_DIR)/no_64x256_selftest.log
-	@echo "64x256 check self-test: the reference in the test netlist was reported"
+	grep -q '^FAIL $(CHECK_DIR)/empty.v: cannot be checked: empty file$$' $(CHECK_DIR)/no_64x256_selftest.log
+	@echo "64x256 check self-test: the reference in the test netlist and the empty netlist were reported"

@@ -19,8 +19,9 @@ check-scan-shift:
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 		--work $(OWN_DIR)/scan_shift
 
-# Two flops of chain 3 trade places in the chain file, and chain 5 is cut at
-# position 300 by tying that flop's SI low. Both must be reported.
+# Two flops of chain 3 trade places in the chain file, chain 5 is cut at
+# position 300 by tying that flop's SI low, and a copy of the bench leaves
+# chain 7 out of its comparisons. All three must be reported.
 check-scan-shift-selftest:
 	mkdir -p $(OWN_DIR)/scan_selftest
 	awk 'NR == FNR { if ($$1 == "flop" && $$2 == 3) name[$$3] = $$4; next } \
@@ -31,14 +32,18 @@ check-scan-shift-selftest:
 		sed 's/[].$$*^/[]/\\&/g'); \
 	sed "/^ SDFH[^ ]* \\\\$$cut /,/;/ s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_NETLIST) > $(OWN_DIR)/scan_selftest/cut.v
 	! cmp -s $(SCAN_NETLIST) $(OWN_DIR)/scan_selftest/cut.v
+	sed 's/^\( *\)compare(chain, cycle);/\1if (chain != 7) compare(chain, cycle);/' tests/cases/scan_shift/scan_shift_tb.sv \
+		> $(OWN_DIR)/scan_selftest/scan_shift_tb.sv
+	! cmp -s tests/cases/scan_shift/scan_shift_tb.sv $(OWN_DIR)/scan_selftest/scan_shift_tb.sv
 	! $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(OWN_DIR)/scan_selftest/cut.v \
-		--chains $(OWN_DIR)/scan_selftest/swapped_chains.txt --work $(OWN_DIR)/scan_selftest \
-		> $(OWN_DIR)/scan_selftest/result.log
+		--chains $(OWN_DIR)/scan_selftest/swapped_chains.txt --bench $(OWN_DIR)/scan_selftest/scan_shift_tb.sv \
+		--work $(OWN_DIR)/scan_selftest > $(OWN_DIR)/scan_selftest/result.log
 	grep -q '^scan shift: chain 3 position 10 ' $(OWN_DIR)/scan_selftest/result.log
 	grep -q '^scan shift: chain 5 position 300 ' $(OWN_DIR)/scan_selftest/result.log
 	grep -q '^scan shift: chain 5 scan_out wrong' $(OWN_DIR)/scan_selftest/result.log
-	grep -q '^scan shift: FAIL, [1-9]' $(OWN_DIR)/scan_selftest/result.log
-	@echo "scan shift self-test: the swapped flops and the cut chain were reported"
+	grep -q '^scan shift: chain 7 compared 0 of [0-9]* flops' $(OWN_DIR)/scan_selftest/result.log
+	grep -q '^scan shift: FAIL, [1-9][0-9]* mismatches, 1 of 16 chains not wholly compared' $(OWN_DIR)/scan_selftest/result.log
+	@echo "scan shift self-test: the swapped flops, the cut chain and the chain left uncompared were reported"
 
 check-reset-x:
 	$(PYTHON_EXE) scripts/reset_xcheck.py --work $(OWN_DIR)/reset_xcheck $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
@@ -101,13 +106,25 @@ report-clocks:
 	@printf 'clock report: %-8s %-6s %-6s %6s %8s %8s %8s %8s\n' domain sinks corner count min_ps max_ps mean_ps skew_ps
 	@grep -h -E '^clock report: ([a-z]+_clk|bank) ' $(OWN_DIR)/clocks/SS.log $(OWN_DIR)/clocks/FF.log
 
-# The placed database has ideal clocks, which must be refused.
+# The placed database has ideal clocks, which must be refused. A copy of it
+# with one bank's clock pin left open, read with propagated clocks, must be
+# refused for the bank that neither clock reaches.
 report-clocks-selftest:
 	mkdir -p $(OWN_DIR)/clocks
 	$(ORFS_MAKE) -s print-SLOW_LIB_FILES print-FAST_LIB_FILES print-SET_RC_TCL > $(OWN_DIR)/clocks/settings.txt
 	! $(call clock_report,SS,SLOW_LIB_FILES,$(PRODUCTS)/placed.odb,$(RESULTS)/3_place.sdc,$(OWN_DIR)/clocks/selftest.log)
 	grep -q '^clock report: FAIL, clock core_clk is not propagated in 3_place.sdc' $(OWN_DIR)/clocks/selftest.log
-	@echo "clock report self-test: the ideal clocks of the placed database were refused"
+	{ cat $(RESULTS)/3_place.sdc; echo 'set_propagated_clock [all_clocks]'; } > $(OWN_DIR)/clocks/propagated.sdc
+	echo 'read_db $(PRODUCTS)/placed.odb' > $(OWN_DIR)/clocks/open_bank_clock.tcl
+	echo 'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram7_128x64"} { [$$inst findITerm clk] disconnect; break } }' \
+		>> $(OWN_DIR)/clocks/open_bank_clock.tcl
+	echo 'write_db $(OWN_DIR)/clocks/open_bank_clock.odb' >> $(OWN_DIR)/clocks/open_bank_clock.tcl
+	openroad -threads 1 -no_init -exit $(OWN_DIR)/clocks/open_bank_clock.tcl > $(OWN_DIR)/clocks/open_bank_clock.log 2>&1
+	! $(call clock_report,SS,SLOW_LIB_FILES,$(OWN_DIR)/clocks/open_bank_clock.odb,$(OWN_DIR)/clocks/propagated.sdc,$(OWN_DIR)/clocks/selftest_bank.log)
+	grep -q '^clock report: FAIL, 1 register clock pins on neither core_clk nor reg_clk, the first u_checkpoint\.g_bank.*/clk$$' \
+		$(OWN_DIR)/clocks/selftest_bank.log
+	rm -f $(OWN_DIR)/clocks/open_bank_clock.odb
+	@echo "clock report self-test: the ideal clocks of the placed database and the bank without a clock were refused"
 
 # slack of the three critical paths of the plan, one corner a session
 CRITICAL_ODB ?= $(RESULTS)/6_final.odb

@@ -379,7 +379,7 @@ def wire_layers(net):
     return layers
 
 
-def check_layers(results, block, settings):
+def check_layers(results, block, settings, routed_design):
     results.check("routing layers", settings["MIN_ROUTING_LAYER"] == "M2" and settings["MAX_ROUTING_LAYER"] == "M7",
                   f"MIN_ROUTING_LAYER {settings['MIN_ROUTING_LAYER']}, MAX_ROUTING_LAYER "
                   f"{settings['MAX_ROUTING_LAYER']}, expected M2 and M7")
@@ -401,6 +401,8 @@ def check_layers(results, block, settings):
             if tech.findLayer(name).getRoutingLevel() > top:
                 above.add(f"{net.getName()} {name}")
     results.check("top layer", not above, f"{routed} routed signal nets, wires above M7 {sorted(above)[:5]}")
+    if routed_design:
+        results.check("routed nets", routed > 0, f"{routed} signal nets with wires in the routed design")
 
 
 def sinks(net, seen=None):
@@ -535,7 +537,7 @@ def main():
     check_utilization(results, block, outline, settings, args.routed)
     check_macros(results, block, outline, settings, dbu)
     check_pins(results, block, outline, pin_order)
-    check_layers(results, block, settings)
+    check_layers(results, block, settings, args.routed)
     if args.chains:
         try:
             check_chains(results, block, args.chains, args.chain_spread)

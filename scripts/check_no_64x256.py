@@ -26,11 +26,14 @@ def open_binary(path):
 
 def scan_text(path):
     findings = []
+    number = 0
     with open_binary(path) as handle:
         for number, line in enumerate(handle, start=1):
             if PATTERN.search(line):
                 findings.append(f"line {number}: {line.decode(errors='replace').strip()[:120]}")
-    return findings, "text"
+    if number == 0:
+        raise ValueError("empty file")
+    return findings, f"text, {number} lines"
 
 
 def scan_gds(path):
@@ -56,6 +59,8 @@ def scan_gds(path):
             break
     if not ended:
         raise ValueError("no ENDLIB record")
+    if structures == 0:
+        raise ValueError("no structure")
     return findings, f"GDSII, {structures} structures"
 
 

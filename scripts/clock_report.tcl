@@ -54,11 +54,13 @@ puts "clock report: [file tail $::env(CLOCK_REPORT_ODB)] at $corner, parasitics 
 
 # insertion delay at each register clock pin, in ps
 set ps [expr {[sta::unit_scale time] / 1e-12}]
+set reported [dict create]
 foreach clock_name {core_clk reg_clk} {
   set clock [get_clocks $clock_name]
 
   set arrivals [dict create flops {} macros {}]
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    dict set reported [get_full_name $pin] 1
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       fail "[get_full_name $pin] has no arrival of $clock_name"
@@ -83,6 +85,17 @@ foreach clock_name {core_clk reg_clk} {
   }
 }
 
+# A register that neither clock reaches would drop out of the figures above.
+set unclocked {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![dict exists $reported [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] register clock pins on neither core_clk nor reg_clk, the first [lindex $unclocked 0]"
+}
+
 # banks against the registers that write them
 # The write hold margin of a bank is its clock's lead over the registers
 # that drive its write data, so the lead is given against them as well as
@@ -94,6 +107,7 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_trigge
   }
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+set bank_lines 0
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered] {
   set bank [get_cells -of_objects $pin]
   if {![get_property $bank is_memory]} {
@@ -118,5 +132,10 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins -edge_trigge
   puts [format "clock report: bank %-6s %-38s arrival %6.1f, ahead of the registers' mean by %6.1f, of its writers' mean by %6.1f, of its earliest writer by %6.1f" \
     $corner [get_full_name $bank] $arrival [expr {$flop_mean - $arrival}] [expr {$writer_mean - $arrival}] \
     [expr {[lindex $writers 0] - $arrival}]]
+  incr bank_lines
+}
+set banks [llength [get_cells -quiet -filter "is_memory == 1" *]]
+if {$banks == 0 || $bank_lines != $banks} {
+  fail "$bank_lines banks reported on core_clk, the design has $banks"
 }
 puts "clock report: done"

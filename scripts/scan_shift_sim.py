@@ -17,8 +17,9 @@ BENCH = "tests/cases/scan_shift/scan_shift_tb.sv"
 RAM = "fakeram7_128x64"
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_$]*)\s*;", re.MULTILINE)
-CHAIN_REPORT = re.compile(r"^CHAIN (\d+) length (\d+) flop_errors (\d+) first_position (-?\d+) first_cycle (-?\d+) "
-                          r"out_errors (\d+) first_out_cycle (-?\d+)$", re.MULTILINE)
+CHAIN_REPORT = re.compile(r"^CHAIN (\d+) length (\d+) compared (\d+) flop_checks (\d+) flop_errors (\d+) "
+                          r"first_position (-?\d+) first_cycle (-?\d+) out_checks (\d+) out_errors (\d+) "
+                          r"first_out_cycle (-?\d+)$", re.MULTILINE)
 DONE = re.compile(r"^DONE cycles (\d+) flop_checks (\d+) out_checks (\d+)$", re.MULTILINE)
 
 
@@ -154,30 +155,48 @@ def check(args):
                    work / "compile.log", args.timeout)
     output = simulation.run(["vvp", "-n", str(image)], work / "simulation.log", args.timeout)
 
-    reports = CHAIN_REPORT.findall(output)
+    reports = [[int(value) for value in report] for report in CHAIN_REPORT.findall(output)]
     done = DONE.search(output)
-    if not done or len(reports) != CHAINS:
-        raise CheckError(f"the simulation ended without its summary, see {work / 'simulation.log'}")
+    if not done or sorted(report[0] for report in reports) != list(range(CHAINS)):
+        raise CheckError(f"the simulation ended without its summary of each chain, see {work / 'simulation.log'}")
+    reports = {report[0]: report[1:] for report in reports}
     cycles, flop_checks, out_checks = (int(value) for value in done.groups())
 
+    # The bench compares each flop in every cycle from the one that fills
+    # it, and scan_out from the cycle that fills the chain. Its counts must
+    # be those, or a chain or a flop was left out.
     wrong = 0
-    for report in reports:
-        index, length, flop_errors, position, cycle, out_errors, out_cycle = (int(value) for value in report)
+    unchecked = 0
+    lengths = []
+    flops = 0
+    for index in range(CHAINS):
+        length, compared, flop_count, flop_errors, position, cycle, out_count, out_errors, out_cycle = reports[index]
         if length != chains[index][0]:
             raise CheckError(f"chain {index} was simulated at length {length}")
+        lengths.append(length)
+        flops += compared
+        filling = min(cycles, length)
+        expected_flops = filling * (filling + 1) // 2 + max(cycles - length, 0) * length
+        filled = max(cycles - length + 1, 0)
+        if compared != length or flop_count != expected_flops or out_count != filled:
+            print(f"scan shift: chain {index} compared {compared} of {length} flops, {flop_count} of "
+                  f"{expected_flops} flop states and {out_count} of {filled} scan_out bits")
+            unchecked += 1
         if flop_errors:
             print(f"scan shift: chain {index} position {position} ({chains[index][2][position]}) wrong in "
                   f"cycle {cycle}, {flop_errors} flop states wrong")
         if out_errors:
             print(f"scan shift: chain {index} scan_out wrong in cycle {out_cycle}, {out_errors} bits wrong")
         wrong += flop_errors + out_errors
+    if sum(report[2] for report in reports.values()) != flop_checks or \
+            sum(report[6] for report in reports.values()) != out_checks:
+        raise CheckError(f"the chains' counts do not add up to the simulation's totals, see {work / 'simulation.log'}")
 
-    lengths = [length for length, _, _ in chains]
-    figures = (f"{CHAINS} chains, {sum(lengths)} flops, core_clk chains of {min(lengths[:CORE_CHAINS])} to "
+    figures = (f"{len(reports)} chains, {flops} flops, core_clk chains of {min(lengths[:CORE_CHAINS])} to "
                f"{max(lengths[:CORE_CHAINS])}, reg_clk chain of {lengths[CORE_CHAINS]}, {cycles} shift cycles, "
                f"{out_checks} scan_out bits and {flop_checks} flop states checked")
-    if wrong or out_checks == 0:
-        print(f"scan shift: FAIL, {wrong} mismatches, {figures}")
+    if wrong or unchecked:
+        print(f"scan shift: FAIL, {wrong} mismatches, {unchecked} of {CHAINS} chains not wholly compared, {figures}")
         return 1
     print(f"scan shift: PASS, {figures}")
     return 0

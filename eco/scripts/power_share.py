@@ -13,6 +13,8 @@ added = set()
 for line in open(args.cells):
     if line.strip():
         added.add(line.strip().replace("\\", ""))
+if not added:
+    sys.exit("FAIL %s lists no cells" % args.cells)
 
 total = 0.0
 share = 0.0

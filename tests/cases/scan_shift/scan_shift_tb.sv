@@ -22,13 +22,16 @@ module scan_shift_tb;
   logic [MAX_LENGTH-1:0] state [CHAINS];
   logic [MAX_LENGTH-1:0] expected [CHAINS];
   logic [MAX_LENGTH-1:0] known [CHAINS];
+  logic [MAX_LENGTH-1:0] compared [CHAINS];
   int                    flop_errors [CHAINS];
   int                    first_position [CHAINS];
   int                    first_cycle [CHAINS];
   int                    out_errors [CHAINS];
   int                    first_out_cycle [CHAINS];
-  int                    flop_checks = 0;
-  int                    out_checks = 0;
+  int                    flop_checks [CHAINS];
+  int                    out_checks [CHAINS];
+  int                    total_flop_checks = 0;
+  int                    total_out_checks = 0;
   int                    cycles = 0;
 
   pheasant_bru dut (
@@ -86,7 +89,8 @@ module scan_shift_tb;
     int last;
 
     wrong = (state[chain] ^ POLARITY ^ expected[chain]) & known[chain];
-    flop_checks += $countones(known[chain]);
+    compared[chain] = compared[chain] | known[chain];
+    flop_checks[chain] += $countones(known[chain]);
     if (wrong !== '0) begin
       for (int position = 0; position < chain_length(chain); position++) begin
         if (wrong[position] !== 1'b0) begin
@@ -101,7 +105,7 @@ module scan_shift_tb;
 
     last = chain_length(chain) - 1;
     if (known[chain][last]) begin
-      out_checks++;
+      out_checks[chain]++;
       if (scan_out[chain] !== (expected[chain][last] ^ chain_inverting(chain))) begin
         if (out_errors[chain] == 0)
           first_out_cycle[chain] = cycle;
@@ -114,6 +118,9 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       expected[chain] = '0;
       known[chain] = '0;
+      compared[chain] = '0;
+      flop_checks[chain] = 0;
+      out_checks[chain] = 0;
       flop_errors[chain] = 0;
       out_errors[chain] = 0;
       first_position[chain] = -1;
@@ -143,11 +150,14 @@ module scan_shift_tb;
       reg_clk = 1'b0;
     end
 
-    for (int chain = 0; chain < CHAINS; chain++)
-      $display("CHAIN %0d length %0d flop_errors %0d first_position %0d first_cycle %0d out_errors %0d first_out_cycle %0d",
-               chain, chain_length(chain), flop_errors[chain], first_position[chain], first_cycle[chain],
-               out_errors[chain], first_out_cycle[chain]);
-    $display("DONE cycles %0d flop_checks %0d out_checks %0d", cycles, flop_checks, out_checks);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("CHAIN %0d length %0d compared %0d flop_checks %0d flop_errors %0d first_position %0d first_cycle %0d out_checks %0d out_errors %0d first_out_cycle %0d",
+               chain, chain_length(chain), $countones(compared[chain]), flop_checks[chain], flop_errors[chain],
+               first_position[chain], first_cycle[chain], out_checks[chain], out_errors[chain], first_out_cycle[chain]);
+      total_flop_checks += flop_checks[chain];
+      total_out_checks += out_checks[chain];
+    end
+    $display("DONE cycles %0d flop_checks %0d out_checks %0d", cycles, total_flop_checks, total_out_checks);
     $finish;
   end
 
