@@ -80,7 +80,8 @@ Closed:
   the four-state reset simulation (review finding R8), utilization of the L,
   SLVT share, pin sides, bank orientation and rename pin order, no 64x256
   reference, the abstract cut to the L, and a clock skew and insertion delay
-  report
+  report. Each check fails when an item on its list was not examined
+  (runs/own-checks.rst).
 - the hand-off views, built from the routed database by `make views`
 - a clean detailed route. The gated clock subtrees are routed at default
   spacing, the stacked banks stand apart, and the M7 straps end short of
@@ -128,6 +129,14 @@ Open:
   22,125 violations in one build and 22,173 in another. An empty-folder
   build gives a layout of Release 2.1's design, not the released layout
   bit for bit.
+
+- weaknesses of the own checks that remain: the critical path report passes
+  a group that matches only some of its registers, the placed design check
+  passes its macro checks on a design without macros, the floorplan check's
+  routed mode does not find a net left partly unrouted, the SLVT share drops
+  cells without a threshold-voltage suffix silently, the cell growth report
+  finds hold buffers only by name, and the 64x256 check takes its LEF list
+  from the flow's settings (runs/own-checks.rst).
 
 Release 2.1's missed targets (section Release 2.1):
 - hold buffers: 2,500 against the target of at most 2,266, half of
