@@ -264,7 +264,8 @@ early: place
 ci-flow: place
 	$(MAKE) --no-print-directory -j 4 --output-sync=target check-placed check-floorplan check-no-64x256 early \
 		check-placed-selftest check-floorplan-selftest check-no-64x256-selftest \
-		check-reset-x check-reset-x-selftest check-scan-shift check-scan-shift-selftest report-clocks-selftest
+		check-reset-x check-reset-x-selftest check-scan-shift check-scan-shift-selftest report-clocks-selftest \
+		check-slvt-share-selftest
 
 ci: model-check bench ci-flow eco-ci check-make-names check-make-names-selftest
 

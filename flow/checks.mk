@@ -8,7 +8,7 @@ FLOORPLAN_SETTINGS ?= DIE_WIDTH DIE_HEIGHT NOTCH_X_FRACTION NOTCH_Y_FRACTION COR
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   PLACED_UTILIZATION_MIN PLACED_UTILIZATION_MAX
 
-.PHONY: check-floorplan-selftest check-no-64x256-selftest
+.PHONY: check-floorplan-selftest check-no-64x256-selftest check-slvt-share-selftest
 
 # A routing layer above M7, a rename pin on the wrong notch edge, a turned
 # bank, twenty matrix columns taken out and the placed database read as a
@@ -51,3 +51,16 @@ check-no-64x256-selftest:
 	grep -q '^FAIL tests/cases/no_64x256/netlist.v: line 2' $(CHECK_DIR)/no_64x256_selftest.log
 	grep -q '^FAIL $(CHECK_DIR)/empty.v: cannot be checked: empty file$$' $(CHECK_DIR)/no_64x256_selftest.log
 	@echo "64x256 check self-test: the reference in the test netlist and the empty netlist were reported"
+
+# The placed netlist with its RVT cells turned SLVT must fail the limit, and
+# with one cell's master stripped of its threshold voltage must be refused.
+check-slvt-share-selftest:
+	mkdir -p $(CHECK_DIR)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(basename $(PLACED_ODB)).v > $(CHECK_DIR)/all_slvt.v
+	! python3 scripts/check_slvt_share.py $(CHECK_DIR)/all_slvt.v > $(CHECK_DIR)/slvt_selftest.log 2>&1
+	grep -q ': SLVT share [0-9.]*% is above 28%$$' $(CHECK_DIR)/slvt_selftest.log
+	sed '0,/^ *\([A-Za-z0-9]*\)_ASAP7_75t_R / s//  \1 /' $(basename $(PLACED_ODB)).v > $(CHECK_DIR)/no_flavor.v
+	! cmp -s $(basename $(PLACED_ODB)).v $(CHECK_DIR)/no_flavor.v
+	! python3 scripts/check_slvt_share.py $(CHECK_DIR)/no_flavor.v >> $(CHECK_DIR)/slvt_selftest.log 2>&1
+	grep -q ': 1 instances of masters without a threshold voltage, such as ' $(CHECK_DIR)/slvt_selftest.log
+	@echo "SLVT share self-test: the all-SLVT netlist and the cell without a threshold voltage were refused"

@@ -106,9 +106,15 @@ check. Each fix has a self-test that fails on the bad input named.
    * - 64x256 check
      - an empty netlist or a GDS without structures passed
      - empty netlist: ``FAIL ...: cannot be checked: empty file``
+   * - SLVT share
+     - a cell whose master has no threshold-voltage suffix was left out of
+       the share without a message, and no self-test existed
+     - placed netlist with one master stripped of its suffix: ``1 instances
+       of masters without a threshold voltage, such as INVx1``; with every
+       RVT cell turned SLVT: ``SLVT share 57.6% is above 28%``
 
-The SLVT share, abstract, make names, critical path, cell growth and placed
-design checks were read and left as they are. Weaknesses that remain:
+The abstract, make names, critical path, cell growth and placed design
+checks were read and left as they are. Weaknesses that remain:
 
 - the critical path report fails only on a group that matches nothing, so a
   group that matches some of its banks or restore registers passes;
@@ -117,8 +123,6 @@ design checks were read and left as they are. Weaknesses that remain:
 - the floorplan check's routed mode catches a design without wires, not a
   net left partly unrouted (signoff's open-net check covers that case in the
   signoff run);
-- the SLVT share leaves out, without a message, a cell whose name has no
-  threshold-voltage suffix;
 - the cell growth report finds hold buffers by the name pattern ``hold*``,
   and would report none without failing under another name;
 - the 64x256 check's LEF list comes from the flow's settings, and a bank

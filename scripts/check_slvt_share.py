@@ -6,8 +6,11 @@ import collections
 import re
 import sys
 
-CELL = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(SL|L|R|SRAM))\s+\\?\S+\s*\(", re.MULTILINE)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.MULTILINE)
+KEYWORDS = {"module", "assign", "input", "output", "inout", "wire", "reg", "endmodule"}
+CELL = re.compile(r"[A-Za-z0-9_]+_ASAP7_75t_(SL|L|R|SRAM)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+MACROS = {"fakeram7_128x64"}
 FLAVORS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -21,9 +24,18 @@ def main():
         text = netlist.read()
 
     counts = collections.Counter()
-    for master, flavor in CELL.findall(text):
-        if not PHYSICAL.match(master):
-            counts[FLAVORS[flavor]] += 1
+    unknown = collections.Counter()
+    for master in INSTANCE.findall(text):
+        cell = CELL.fullmatch(master)
+        if master in KEYWORDS or master in MACROS or PHYSICAL.match(master):
+            continue
+        if cell:
+            counts[FLAVORS[cell.group(1)]] += 1
+        else:
+            unknown[master] += 1
+    if unknown:
+        sys.exit(f"{args.netlist}: {sum(unknown.values())} instances of masters without a threshold voltage, "
+                 f"such as {sorted(unknown)[0]}")
     total = sum(counts.values())
     if total == 0:
         sys.exit(f"{args.netlist}: no ASAP7 cells found")

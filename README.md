@@ -133,8 +133,7 @@ Open:
 - weaknesses of the own checks that remain: the critical path report passes
   a group that matches only some of its registers, the placed design check
   passes its macro checks on a design without macros, the floorplan check's
-  routed mode does not find a net left partly unrouted, the SLVT share drops
-  cells without a threshold-voltage suffix silently, the cell growth report
+  routed mode does not find a net left partly unrouted, the cell growth report
   finds hold buffers only by name, and the 64x256 check takes its LEF list
   from the flow's settings (runs/own-checks.rst).
 
