@@ -4,7 +4,7 @@ Own checks that counted what they never examined
 Runs: ``scripts/reset_xcheck.py`` and the other own checks, on the RTL, on
 the ECO's changed RTL and on the netlists and databases of an empty-folder
 build of commit 87321e2 (Release 2.1's stages, then the ECO of Release
-2.2), at commit 88a95a9.
+2.2), at commits 88a95a9 and 6f9a874.
 
 Four-state reset check
 ----------------------
@@ -67,10 +67,10 @@ Results of the fixed check, eleven outputs in each:
      - PASS
      - empty-folder build of 87321e2
    * - routed netlist of Release 2.1's stages
-     - not run yet
+     - PASS
      - empty-folder build of 87321e2
    * - routed netlist of the ECO (Release 2.2)
-     - not run yet
+     - PASS
      - empty-folder build of 87321e2
 
 Other own checks
@@ -135,5 +135,30 @@ check gives the totals of the old one:
 
     scan shift: PASS, 16 chains, 11753 flops, core_clk chains of 780 to 781, reg_clk chain of 51, 826 shift cycles, 1479 scan_out bits and 5147993 flop states checked
 
-Not run yet: the fixed clock report, floorplan check and scan shift on the
-routed databases.
+The fixed checks were then run from commit 6f9a874 on both routed
+databases of that build. All passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - check
+     - Release 2.1's stages
+     - Release 2.2's ECO
+   * - scan shift
+     - 16 chains, 11,753 flops, 5,147,993 flop states and 1,479 scan_out
+       bits
+     - 16 chains, 11,785 flops, 5,384,669 flop states and 1,767 scan_out
+       bits
+   * - SLVT share
+     - 10.4% of 50,775 cells
+     - 10.4% of 51,005 cells
+   * - floorplan, routed mode
+     - PASS, 51,497 signal nets with wires
+     - PASS, 51,727 signal nets with wires
+   * - clock report
+     - 11,702 flops, 8 banks and 51 ``reg_clk`` flops, none unclocked
+     - 11,734 flops, 8 banks and 51 ``reg_clk`` flops, none unclocked
+
+The routed netlists are those of the build, not the released layout of
+78d557d, whose database was on a machine that has since been replaced.

@@ -11,7 +11,8 @@ report ran the stage again. Its inputs are now only the scripts that it runs,
 and the stage, run once more with that list, gave the same final netlist,
 DEF (apart from its date) and chain file. The empty-folder ``make
 signoff`` of Release 2.2 stopped twice in Release 2.1's stages, each on a
-fault of the flow, and was not completed (section Empty-folder build).
+fault of the flow. The run of the fixed commit signed off Release 2.1's
+stages and failed the ECO's slew check (section Empty-folder build).
 
 The change
 ----------
@@ -276,10 +277,91 @@ above, which Release 2.1's build had not. An empty-folder build therefore
 gives a layout of Release 2.1's design, not the released layout bit for
 bit.
 
+Run of the fixed commit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at eight threads in an empty build folder linked from a
+clean clone of commit 87321e2, which holds all three fixes. It ran to its
+end in 4 hours 37 minutes and exited with status 2:
+
+::
+
+    SIGNOFF PASS pheasant_bru: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   11 of 13 items passed, 169 s
+            fail slew/func/SS: 10 pins over; worst eco1_select_positive_0/C 0.3501 ns (at most 0.32), eco1_cell_1/A 0.3501 ns (at most 0.32)
+            fail slew/shift/SS: 10 pins over; worst eco1_select_positive_0/C 0.3501 ns (at most 0.32), eco1_cell_1/A 0.3501 ns (at most 0.32)
+    SIGNOFF FAIL pheasant_bru-eco1 (not signed off): 27 passed; failed: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Release 2.1's stages met no DRT-1231 stop this time. The fourth round found
+nothing to repair and routed nothing. The own checks and the views passed
+on both databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - Release 2.1's stages
+     - Release 2.2's ECO on them
+   * - signoff
+     - PASS, 27 checks
+     - FAIL, slew at SS on 10 pins
+   * - setup at SS, ``func``
+     - +9.6 ps
+     - +2.5 ps, ``u_core_rst_sync.q`` to a matrix column's clock gate
+       enable
+   * - hold at FF
+     - +6.1 ps
+     - +6.1 ps
+   * - cells added, moved, nets rerouted (frozen)
+     -
+     - 230, 0, 796, goals met
+   * - power, bench workload at TT
+     - 72.97 mW
+     - 72.98 mW, of which the added cells draw 0.0106 mW
+   * - static IR drop
+     - 1.33%
+     - 1.33%
+   * - ``core_clk`` skew at SS (own clock report)
+     - 69.1 ps (293.0 to 362.1 ps)
+     - 69.1 ps (293.1 to 362.2 ps)
+   * - mutants caught, general / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+The ten pins over the limit are the net ``core_rst``, the output of the
+core reset synchronizer. In Release 2.1 an SDFHx1 flip-flop's QN drives it
+into seven loads. The ECO takes it as one of its 16 boundary nets and puts
+two more loads on it, a buffer (``eco1_cell_1``) and a gate of the counter's
+step (``eco1_select_positive_0``). The ECO's repair works only on the new
+nets, and ``repair_design`` on extracted wires does not see a slew that
+grows along a long wire, so nothing buffers the released net. The ECO's
+setup slack falls to +2.5 ps on a path from the same net. The ECO run on the build
+of 78d557d met the limit on the same change, since its placement of the
+released loads differed. The fix is to feed the new loads of a boundary
+net through a buffer of their own placed beside them, or to run the slew
+stage's rule on every net that the ECO changes. Neither has been written.
+
+The figures that ``--record`` wrote in the clone differ from the rows in
+``runs/signoff.csv``, which stay those of the release:
+
+::
+
+    pheasant_bru,setup_slack_ns       0.007349 -> 0.00955
+    pheasant_bru,hold_slack_ns        0.005189 -> 0.006074
+    pheasant_bru-eco1,setup_slack_ns  0.007363 -> 0.002492
+    pheasant_bru-eco1,hold_slack_ns   0.005191 -> 0.006074
+
+Stage times from the logs: placement 8 minutes, clock tree 8, global route
+4, detailed route 34, ECO rounds one and two 67, clock gates 3, slew stage
+29, rounds three and four 28, final stage 7, Release 2.1's signoff run 20,
+its own checks about 10, the ECO stage about 25, its signoff run 17, its
+own checks and views 12.
+
 Not run
 -------
 
-* ``make signoff`` of Release 2.2 in an empty build folder on a clean clone
-  of the commit with these fixes. It takes about 4 hours 50 minutes at
-  eight threads, and did not fit in the time left.
+* a ``make signoff`` of Release 2.2 in an empty build folder that passes
+  both configurations. The run of 87321e2 failed the ECO's slew check, and
+  the fix above is not written.
 * ``signoff run --release`` on the ECO configuration from such a build.

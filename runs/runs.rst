@@ -642,6 +642,26 @@ Runs
      - 0
      - 0 router violations
      - 50,982 cells (230 added, 0 moved, 811 nets rerouted)
+   * - ``make signoff`` in an empty folder, Release 2.1's stages
+       (Recovery cycle counter as an ECO, Run of the fixed commit)
+     - 87321e2
+     - signoff, SIGNOFF PASS (27 passed); a build, not a release
+     - +9.6
+     - 0
+     - met (+6.1 ps at FF)
+     - 0
+     - 0 router violations
+     - 50,783 cells
+   * - the same run, Release 2.2's ECO on that database (same section)
+     - 87321e2
+     - signoff of ``pheasant_bru_eco1``, SIGNOFF FAIL (electrical: slew of
+       ``core_rst`` 350 ps at SS on 10 pins)
+     - +2.5
+     - 0
+     - met (+6.1 ps at FF)
+     - 0
+     - 0 router violations
+     - 51,005 cells (230 added, 0 moved, 796 nets rerouted)
    * - bench, mutants and coverage (Testbench, mutants and coverage)
      - 74efbd9
      - RTL simulation

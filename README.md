@@ -17,9 +17,11 @@ Release 2.2 adds one register, `RECOVERY_CYCLES` at register port address
 9, as a functional ECO on Release 2.1's routed database. Its sign-off
 configuration gives SIGNOFF PASS (29 checks) on the ECO's database, built on
 the database of Release 2.1's empty-folder build, with 230 cells added and
-none moved. Release 2.2 is not yet signed off from an empty build folder:
-that run found three faults in the flow's ECO rounds, now fixed, and was
-not completed (section Release 2.2).
+none moved. Release 2.2 is not signed off from an empty build folder. The
+first such runs found three faults in the flow's ECO rounds, now fixed. The
+run of the fixed commit 87321e2 gave SIGNOFF PASS on Release 2.1's stages
+and SIGNOFF FAIL on the ECO, whose new loads on the released net
+`core_rst` slow its slew to 350 ps against 320 (section Release 2.2).
 
 Release 2.1 is signed off. `make signoff` in an empty build folder on a
 clean clone of commit 78d557d gives **SIGNOFF PASS** (27 checks passed), and
@@ -118,12 +120,11 @@ Closed:
   Release 2.1's empty-folder build; own checks and views passed.
 
 Open:
-- Release 2.2 has not been built and signed off from an empty build folder
-  (`make signoff` on a clean clone, then `--record` and `--release` on the
-  ECO configuration). Its figures come from the ECO run on Release 2.1's
-  empty-folder build of 78d557d. The first empty-folder run stopped on
-  three faults of the flow, each fixed since, and the run of the fixed
-  commit was not made (section Release 2.2).
+- Release 2.2 is not signed off from an empty build folder. Its figures
+  come from the ECO run on Release 2.1's empty-folder build of 78d557d. The
+  empty-folder run of 87321e2 failed the ECO's slew check on `core_rst`, a
+  boundary net to which the ECO adds two loads that its repair does not
+  buffer (section Release 2.2). The fix is not written.
 - the detailed router does not repeat exactly: with the same placement,
   clock tree and route guides, the route stage's first pass ended with
   22,125 violations in one build and 22,173 in another. An empty-folder
@@ -255,11 +256,24 @@ built the released layout of 78d557d. That layout stays the database of
 the router does not repeat exactly: this run, with the same Release 2.1
 scripts, gave a different layout, which failed.
 
-Not done: `make signoff` of Release 2.2 in an empty build folder on a clean
-clone of the commit with these fixes, and `signoff run --release` on the ECO
-configuration from it. The run takes about 4 hours 50 minutes at eight
-threads, and did not fit after the faults were fixed. The record of the ECO's runs, and
-of what failed on the way, is runs/release-2.2.rst.
+`make signoff` in an empty build folder on a clean clone of 87321e2, which
+holds these fixes, ran to its end in 4 hours 37 minutes at eight threads:
+
+| configuration | verdict | setup at SS | hold at FF | cells |
+|---|---|---|---|---|
+| `pheasant_bru`, Release 2.1's stages | SIGNOFF PASS, 27 checks | +9.6 ps | +6.1 ps | 50,783 |
+| `pheasant_bru_eco1`, the ECO on them | SIGNOFF FAIL, electrical: slew 350 ps against 320 on 10 pins of `core_rst` | +2.5 ps | +6.1 ps | 51,005 (230 added, 0 moved, 796 nets rerouted) |
+
+The own checks and the views passed on both databases. The ECO connects
+two new loads to `core_rst`, which an SDFHx1 flip-flop drives into seven
+released loads. The ECO repairs only its new nets, and `repair_design` on
+extracted wires does not see a slew that grows along a long wire, so the
+released net is left unbuffered. The ECO on the build of 78d557d met the
+limit with the same change. Not done: a buffer for the new loads of a
+boundary net, or the slew stage's rule on every net that the ECO changes,
+then the empty-folder run again and `signoff run --release` on the ECO
+configuration. The record of the ECO's runs, and of what failed on the
+way, is runs/release-2.2.rst.
 
 ## Release 2.1
 
